@@ -40,7 +40,9 @@ symbol carries REs LANES·b to LANES·b + LANES − 1, lane i holding RE
 LANES·b + i in bits 32i + 31 to 32i. A symbol takes ceil(26,208 / LANES)
 beats (6,552 at four lanes). At five lanes the last beat carries three REs, the
 grid's unused lanes are ignored and the echo's unused lanes are zero. tlast is
-set on the last beat of a symbol in both streams.
+set on the last beat of a symbol in both streams. The grid is framed by this count. A tlast
+missing on the last beat or present on an earlier one raises GRID_LEN_ERR and
+does not change the framing.
 
 Each RE word holds the in-phase part in bits 15 to 0 and the quadrature part in
 bits 31 to 16, both signed Q1.15.
@@ -94,7 +96,8 @@ A header is rejected, and the HDR_ERR event raised, when any of these holds:
 #. first_rb + num_rb is above 273;
 #. num_rb is not 0 and first_rb lies below the end (first_rb + num_rb) of an
    earlier accepted user of the same symbol;
-#. num_rb is not 0 and 16 users of the same symbol have been accepted already.
+#. num_rb is not 0 and 16 users of the same symbol with num_rb above 0 have
+   been accepted already.
 
 The beats of a rejected header are discarded up to and including the next beat
 with tlast (the header itself when it carries tlast). Its allocation is not
@@ -257,7 +260,7 @@ Shift schedule
    (design review R1). In integers, with A = 26,657 (a·√2·2^15 rounded up) and
    a limit of 130,560 (2^17 − 2^9, a margin of 512 LSB for rounding and for
    twiddles slightly above one), Ss is the least value not below S(s−1) for which
-   Ps·A < 130,560·2^Ss. The stage's shift is ss = Ss − S(s−1), 0 to 2.
+   Ps·A < 130,560·2^Ss. The stage's shift is ss = Ss − S(s−1), 0 to 3.
 
 Output gain
    The engine's gain is 2^−(S+1) against the unnormalized DFT of unit-scale

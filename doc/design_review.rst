@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. The
+reviewers worked concrete cases through it and reported only faults that they
+could show. A second reading of the plan added R13 to R17. Each finding below has
+its failing case, its severity, the fix now in the specification, and the test
+or run that covers it. Runs named ``test=...`` are runs of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A shift schedule sized from a constant input wraps. Points that follow a
+       bin's phase reach (4/π)·N·a, so at N = 3,240 with 256-QAM corners one
+       bin reaches 2,373 against a full scale of 2,048. 24 of the 53 sizes were
+       affected.
+     - high
+     - Schedule from the bound N·a·√2 per component after every stage, with an
+       integer rule and a margin of 512 LSB.
+     - model/check_schedule.py over all 53 sizes; ``test=corners`` at N = 3,240
+       and N = 12
+   * - R2
+     - Channel writes had no slot reference. Early estimates were written inside
+       the current slot, and back-to-back symbols could starve a write or use
+       the old slot's H.
+     - high
+     - slot_first flag in the header. A write is accepted only from the start of
+       the flagged symbol, and that symbol's first H read waits for the write's
+       last beat.
+     - ``test=slots``, two slots with different H, chan_tvalid early and at the
+       boundary
+   * - R3
+     - At five lanes a user boundary can fall inside a beat. If the unload ended
+       only when the lanes used the last X, the next user's passes would never
+       start.
+     - high
+     - The unload ends at its last buffer read. The last X waits in the hold
+       stage, and the straddling beat waits for the next user's first point.
+     - the bench at LANES = 3 and 5 with boundaries at RB 3 and RB 7 and a
+       progress watchdog
+   * - R4
+     - A stall cannot hold a macro read in flight, so a stall during an unload or
+       H read loses one word and repeats another.
+     - high
+     - Two-entry hold stage on the free-running clock after every stall-governed
+       read port. Macro clocks and chip enables are never gated by the stall.
+     - ``test=stall`` with random echo_tready, and a directed stall after a
+       user's last unload read with a 1-RB next user
+   * - R5
+     - The stall's clock gates also blocked synchronous resets, so a core reset
+       during a stall left the lanes and sequencer in their old state.
+     - high
+     - Every functional gate enable is forced on during the core reset, and
+       echo_tvalid is held low in reset.
+     - ``test=core_reset`` with echo_tready low from power-up and a reset
+       mid-symbol during a stall
+   * - R6
+     - A hand-placed clock trunk with tens of gated branches left 84 ps of skew
+       on this kit, over the 80 ps limit.
+     - high
+     - Tree builder over the whole clock net with the clock wire RC of M5 and a
+       non-default rule. Clock buffer flavour chosen by measured insertion
+       delay.
+     - clock tree stage with the insertion and skew script, and sign-off's
+       clock check (not yet run)
+   * - R7
+     - Toggle synchronizers fired a false event when one domain was reset alone
+       with the toggle at one.
+     - medium
+     - Each reset is synchronized into the other domain, and no event is
+       reported during either reset and three destination cycles after.
+     - ``test=resets``, each domain reset alone after an odd number of events
+   * - R8
+     - A twiddle access during the core reset waited for an acknowledge that
+       never came, holding PREADY low.
+     - medium
+     - During the core reset a twiddle access completes at once with PSLVERR,
+       and a waiting one is released with PSLVERR.
+     - ``test=resets`` with core_rst_n held low and in each phase of the
+       handshake, with a PREADY watchdog
+   * - R9
+     - Rounding the lane product into Q1.15 before the subtraction wrapped legal
+       products (H = 0.75 − 0.75j with a large X gives 1.365).
+     - medium
+     - The rounded product keeps its integer bits, and only Y − HX saturates.
+     - ``test=corners`` lane extremes; model self-test
+   * - R10
+     - The throughput figure assumed that the large user's load overlaps, which
+       it cannot. A full-band symbol takes about 32,500 cycles at four lanes.
+     - medium
+     - Figure restated per lane count, with a margin of about 10%.
+     - ``test=workload``, FIGURE symbol_cycles
+   * - R11
+     - The cell budget left out about five hold buffers on each of the 792 SRAM
+       inputs and the scan hold buffers.
+     - medium
+     - LANES chosen from the count as placed with these buffers estimated, the
+       synthesized target near 45,000.
+     - trial placement cell count in runs/
+   * - R12
+     - Macro orientation was stated two ways, and flipping the clock pins south
+       would put rd_out 100 to 170 um from the band.
+     - medium
+     - R0 and MY only, rd_out next to the band.
+     - floorplan check script in CI
+   * - R13
+     - Folded channel estimates did not fit Q1.15 for large users. At N = 3,240
+       the engine's gain of 1/2,048 against the 1/56.9 of the normalized DFT
+       forced a factor of 36 into the estimate, so a channel of 0.1 clipped and
+       72% of the user stayed in the echo.
+     - high
+     - The lane scales its product by 2^g, with g published per size, so that
+       the factor folded into the estimate lies between 0.5 and 1.
+     - model self-test of the factor over all sizes; ``test=corners``
+   * - R14
+     - A slot without decoded users broke the pairing of channel writes with
+       slots. Either reading of the plan left an estimator that writes every
+       slot one slot out of step.
+     - high
+     - Exactly one 273-beat write per flagged symbol, empty slots included, and
+       the flagged symbol's first echo beat waits for it.
+     - ``test=slots`` with a slot of empty symbols
+   * - R15
+     - An asynchronous reset assertion reached synchronous resets, gate enables
+       and port masks inside their setup windows, so ports could go metastable
+       and a twiddle word could be corrupted.
+     - medium
+     - Both edges of each reset are synchronized by plain flops without
+       asynchronous clear, and their latency is part of the minimum reset
+       length.
+     - sign-off's crossing check on the reset scheme; ``test=resets``
+   * - R16
+     - A reset of one domain cleared handshake data that the other domain was
+       still using, so a read could return zero without PSLVERR, or a write
+       could store a partly cleared address.
+     - medium
+     - The held address, direction, write data and read data have no reset and
+       are loaded only for a new access.
+     - ``test=resets`` with a reset in each cycle of a twiddle transfer
+   * - R17
+     - Two events within one pclk period cancelled in the toggle synchronizer,
+       so two bad headers two cycles apart left no trace in STATUS.
+     - medium
+     - One pending bit per event in the core. The next toggle waits for the
+       acknowledge of the previous one, and repeated events merge into the
+       sticky status bit.
+     - ``test=headers`` with two bad 1-RB headers back to back
