@@ -195,8 +195,8 @@ Registers
 
 Registers are 32 bits on APB3. Reads of reserved bits return 0 and writes to
 them are ignored. An access to an address not listed completes at once with
-PSLVERR, reads 0 and changes nothing. Every access other than to TW_DATA
-completes with PREADY high in its first access cycle.
+PSLVERR, reads 0 and changes nothing. Outside the APB reset every access other
+than to TW_DATA completes with PREADY high in its first access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +282,9 @@ table complete in order, one at a time.
        started stores the complete held word. The next access waits until the
        core has lowered its acknowledge
    * - access in the first pclk cycle after presetn rises
-     - performed normally. A table access may wait for the end of a handshake
-       that the reset interrupted
+     - waits with PREADY low while the synchronized APB reset is still active
+       (two pclk edges), then is performed normally. A table access may also
+       wait for the end of a handshake that the reset interrupted
    * - access in the first pclk cycle after the core reset ends, as seen in
        pclk
      - performed normally
@@ -337,8 +338,8 @@ Resets in mid-transfer
        during the core reset
    * - core reset with an event in flight to pclk
      - no event is reported from the start of either reset until three pclk
-       cycles after both have ended. An event raised before the reset may or
-       may not have been reported
+       cycles after both have ended. An event raised before the reset or
+       inside that window may be reported after the window or lost
    * - APB reset during traffic
      - CTRL.ENABLE becomes 0, the current symbol's headers already taken are
        completed, and the mapper then waits for ENABLE

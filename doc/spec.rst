@@ -95,7 +95,7 @@ A header is rejected, and the HDR_ERR event raised, when any of these holds:
 #. num_rb is neither 0 nor of the form 2^a·3^b·5^c, or is above 270;
 #. first_rb + num_rb is above 273;
 #. num_rb is not 0 and first_rb lies below the end (first_rb + num_rb) of an
-   earlier accepted user of the same symbol;
+   earlier accepted user of the same symbol with num_rb above 0;
 #. num_rb is not 0 and 16 users of the same symbol with num_rb above 0 have
    been accepted already.
 
