@@ -1,0 +1,55 @@
+module srr_echo_out (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  logic                          echo_tready,
+  input  logic                          echo_valid,
+  input  logic                          echo_last,
+  input  logic [32*srr_pkg::LANES-1:0]  echo_data,
+  output logic [32*srr_pkg::LANES-1:0]  echo_tdata,
+  output logic                          echo_tvalid,
+  output logic                          echo_tlast
+);
+
+  // stall register
+  (* keep *) logic stall_n;
+  logic            gate_enable;
+  logic            gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stall_n <= 1'b0;
+    else
+      stall_n <= echo_tready;
+  end
+
+  assign gate_enable = stall_n | reset;
+
+  srr_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // port registers
+  logic valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      valid <= 1'b0;
+      echo_tlast <= 1'b0;
+    end else begin
+      valid <= echo_valid;
+      echo_tlast <= echo_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    echo_tdata <= echo_data;
+  end
+
+  // ready latency one: a beat shown while the stall register is high is taken, and the registers move on at that edge
+  assign echo_tvalid = valid & stall_n & ~reset;
+
+endmodule
