@@ -3,7 +3,7 @@ Interface
 
 This chapter gives what is seen at the ports and registers of ``srr``, enough to
 verify the block from. Function and number formats are in the specification
-chapter. LANES is 4 as built, so the grid and echo buses are 128 bits wide.
+chapter. LANES is 3 as built, so the grid and echo buses are 96 bits wide.
 
 Ports
 -----

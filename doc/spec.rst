@@ -26,8 +26,9 @@ Data flow
              the sequencer pairs X, H and Y per RE, stalled by echo_tready
    APB (pclk) -> register file, twiddle table access, status and interrupt
 
-The number of lanes ``LANES`` is a parameter of ``srr_pkg`` (3 to 5, 4 as
-built). Every lane computes one RE per cycle.
+The number of lanes ``LANES`` is a parameter of ``srr_pkg`` (3 to 5). It is 3
+as built, the count that brings the block nearest its planned 52,000 cells as
+placed (see the run records). Every lane computes one RE per cycle.
 
 Symbol layout
 -------------
@@ -38,7 +39,7 @@ port-minor order, so RE j of a symbol is subcarrier k = j / 8 (integer
 division) and port p = j mod 8. Subcarrier k belongs to RB k / 12. Beat b of a
 symbol carries REs LANES·b to LANES·b + LANES − 1, lane i holding RE
 LANES·b + i in bits 32i + 31 to 32i. A symbol takes ceil(26,208 / LANES)
-beats (6,552 at four lanes). At five lanes the last beat carries three REs, the
+beats (8,736 at three lanes). At five lanes the last beat carries three REs, the
 grid's unused lanes are ignored and the echo's unused lanes are zero. tlast is
 set on the last beat of a symbol in both streams. The grid is framed by this count. A tlast
 missing on the last beat or present on an earlier one raises GRID_LEN_ERR and

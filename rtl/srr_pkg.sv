@@ -1,7 +1,7 @@
 package srr_pkg;
 
   // lanes as built, 3 to 5 accepted
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   localparam int PORTS = 8;
   localparam int RB_COUNT = 273;
