@@ -1,0 +1,298 @@
+Floorplan
+=========
+
+``srr`` is a flat rectangular block with its seven SRAM macros along the north
+edge. The five 2048x39 macros stand upright in a row in face-to-face pairs, the
+two 256x256 channel banks face each other in the north-east, and the logic fills
+the band below the row and the region below the banks. The floorplan, pins,
+power grid and scan insertion are written in ``flow/`` as scripts that find
+every object by query. Sizes below are those of the first placed run of the
+complete RTL at four lanes.
+
+Outline
+-------
+
+The outline is derived from the synthesized netlist when the floorplan is made.
+The cell area counts every flop at the area of the scan flop that replaces it
+after the floorplan. Cells and macros fill 54% of the core, and the die is 1.25
+times as wide as it is tall. The core keeps a margin of 2.16 um (eight rows) to
+the die on every side, and the row count is kept even so that the die width
+lies on the 1 nm grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cell area, scan flops counted
+     - 8,628 um²
+   * - macro area (5 x 20.33 x 166.6 plus 2 x 33.25 x 84.0)
+     - 22,521 um²
+   * - core area at 54%
+     - (8,628 + 22,521) / 0.54 = 57,683 um²
+   * - die
+     - 274.050 x 219.240 um (1.250)
+   * - core
+     - 269.730 x 214.920 um, 796 rows
+   * - utilization at the floorplan
+     - 53.7% (54.2% with the tap and end cells)
+
+The outline is fixed when the RTL is frozen. Until then it follows the
+netlist, so a change of the cell area moves it.
+
+Macros
+------
+
+Macros are found by master name, and each one's role by the name of its
+wrapper instance (``u_b0`` to ``u_b3``, ``u_tw``, ``u_ch0``, ``u_ch1``). A
+missing, doubled or mismatched macro stops the floorplan. All pins of both
+macro types lie on the west edge on M4. Mirrored (MY) a macro turns its pins
+east, so a MY macro and an R0 macro to its east face each other across a
+channel. Only R0 and MY are used, which keeps the read data (the lower 67.5 um
+of the 2048x39 pin edge) next to the band below the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - master
+     - orientation
+     - lower left (um)
+     - pins face
+   * - B0
+     - fakeram7_2048x39
+     - MY
+     - 10.160, 50.256
+     - channel A
+   * - B1
+     - fakeram7_2048x39
+     - R0
+     - 49.885, 50.256
+     - channel A
+   * - B2
+     - fakeram7_2048x39
+     - MY
+     - 74.215, 50.256
+     - channel B
+   * - B3
+     - fakeram7_2048x39
+     - R0
+     - 113.940, 50.256
+     - channel B
+   * - TW
+     - fakeram7_2048x39
+     - MY
+     - 138.270, 50.256
+     - mapper channel
+   * - CH0
+     - fakeram7_256x256
+     - MY
+     - 177.995, 132.864
+     - bank channel
+   * - CH1
+     - fakeram7_256x256
+     - R0
+     - 230.640, 132.864
+     - bank channel
+
+From west to east the row holds an edge gap of 8 um, B0, channel A, B1, a
+closed gap of 4 um between macro backs, B2, channel B, B3, a second closed gap,
+TW, the mapper channel, CH0, the bank channel, CH1 and the east edge gap. The
+four channels share what the macros and gaps leave of the core width:
+
+   (269.730 − 5 x 20.33 − 2 x 33.25 − 2 x 8 − 2 x 4) / 4 = 19.4 um
+
+Each macro's top lies on the last row edge below the core's top. The band below
+the 2048x39 row is 48.1 um tall and runs the full core width. It holds the
+grid input at the west edge, the butterflies and twiddle multiply below the
+centre of the row, and the Y transport toward the lanes. The lanes sit in the
+130.7 um below the channel banks, next to the echo pins. The mapper channel is
+open to the south below CH0, so the mapper and the twiddle address logic join
+the band there.
+
+Keep-outs
+---------
+
+Every macro has a hard placement blockage of 2 um on its west, east and south
+sides, and tap insertion cuts the rows 2 um from each macro. The gaps between
+macro backs are closed by a hard blockage over their full height. The blockages
+lie beside the macros, not over them, since the macro placer would otherwise
+count the macro area twice. The placer finds every macro fixed and places
+none.
+
+Pins
+----
+
+Pins are placed in bus order, spread evenly over the segment of their edge and
+snapped to the routing tracks (pitch 0.048 um on M4 and M5). North and south
+pins are on M5, west and east pins on M4, each 0.192 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - segment
+     - pins
+     - pitch
+   * - cw_*
+     - north
+     - over the mapper channel, 160.6 to 176.0 um
+     - 67
+     - 0.192 um
+   * - chan_*
+     - north
+     - over CH0, the bank channel and CH1, 178.0 to 263.9 um
+     - 259
+     - 0.288 um
+   * - grid_*
+     - west
+     - along the band, 2.2 to 48.3 um
+     - 131
+     - 0.336 um
+   * - echo_*
+     - east
+     - below the channel banks, 2.2 to 130.9 um
+     - 131
+     - 0.960 um
+   * - APB, pclk, presetn
+     - south
+     - 41.1 to 133.0 um
+     - 84
+     - 1.056 um
+   * - clk_core, core_rst_n
+     - south
+     - centre, 135.0 to 139.0 um
+     - 2
+     - 1.968 um
+   * - scan_en, test_mode, scan_in, scan_out
+     - south
+     - 141.0 to 205.5 um
+     - 18
+     - 3.552 um
+
+Clocking and constraints
+------------------------
+
+clk_core enters at the centre of the south edge and pclk at the west end of
+the APB group. The tree over clk_core, its ten clock gates and the seven macro
+clock pins is built by the clock tree stage. The constraints are arranged by
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+     - clocks
+     - test inputs
+   * - ``constraints/srr_func.sdc``
+     - functional sign-off
+     - clk_core 904.2 ps, pclk 10 ns, asynchronous
+     - scan_en = 0, test_mode = 0
+   * - ``constraints/srr_shift.sdc``
+     - scan shift sign-off
+     - both 10 ns, in phase, timed together
+     - scan_en = 1, test_mode = 1
+   * - ``flow/srr.sdc``
+     - synthesis, floorplan and placement
+     - as functional
+     - test_mode = 0, scan_en free
+
+Both modes use 27 ps of setup and 8 ps of hold uncertainty and a 5% derate on
+cells and nets, early and late. The fakeram views are typical only, so their
+instances carry a 10% derate. Port delays count from the mean clock arrival at
+the registers. Crossings between clk_core and pclk keep a bound of one core
+period with no hold check in the functional mode. The flow leaves scan_en free
+because the scan flops' timing checks on SI depend on SE, so with scan_en held
+at 0 the shift paths would receive no hold repair.
+
+Power grid
+----------
+
+The grid is defined in ``flow/pdn.tcl`` and fed from the parent over its M9
+straps, which are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - spacing
+     - pitch
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     -
+     - 0.54 um
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.120 um
+     - 0.072 um
+     - 5.4 um
+     - straps over the whole core, macros included
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - straps over the whole core
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.096 um
+     - 21.6 um
+     - joins M6 to M8, which run the same way
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.0 um
+     - 10.8 um
+     - power mesh
+   * - M9
+     - vertical
+     - 1.6 um
+     - 1.0 um
+     - 10.8 um
+     - power mesh and supply pins
+
+The macros' supply pins are horizontal M4 stripes across the whole macro, and
+the M5 straps that cross them connect to them. Vias from M6 to M8 are placed at
+a cut pitch of 0.078 um and from M8 to M9 at 0.114 um, because the default via
+arrays break the cut spacing rules there. Signals are routed on M2 to M7, and
+the M7 straps take about 6% of its tracks. Cells added after the grid (port buffers,
+repair and scan cells) are joined to VDD and VSS by the grid's own connection
+rules after detailed placement.
+
+Scan
+----
+
+After the floorplan every plain flop is replaced by its scan twin of the same
+drive and flavour (DFFHQNx1 by SDFHx1), with SE on scan_en. The first stage of
+every synchronizer keeps its plain flop, because a scan path out of it would
+break the synchronizer. Synthesis is barred from DFFHQx4, which has no scan
+twin. After global placement the scan flops are stitched into eight chains by
+location: the clk_core flops and then the pclk flops are ordered in a
+serpentine over columns 20 um wide, and the order is cut into eight chains
+whose lengths differ by at most one. A chain that passes from clk_core to pclk
+gets a lockup latch (DLLx1) on the launching clock. Each chain starts at a port
+buffer on scan_in and ends in an AND gate with scan_en on scan_out, so
+scan_out is low in the functional mode. SDFHx1 has only an inverted output, so
+every chain inverts at each flop.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds the placed database and ``flow/config.mk``
+to the rules of this chapter: MAX_ROUTING_LAYER at M7, signal pins on M4 and
+M5, supply straps on M8 and M9 and none on a signal net, the outline's aspect,
+utilization at the floorplan within two points of 54%, the macro orientations,
+pairs and row, a keep-out beside every open macro side with no cell in it, every
+pin on its edge, no plain flop outside the synchronizers, eight chains from
+scan_in to scan_out that hold every scan flop and differ by at most one flop,
+and an SLVT share of at most 25%. ``flow/place_check.tcl`` checks that the
+placement is legal, that every macro is fixed inside the core and that every
+supply pin is on a grid that passes ``check_power_grid``.

@@ -1,0 +1,56 @@
+export DESIGN_NAME = srr
+export DESIGN_NICKNAME = srr
+export PLATFORM = asap7
+
+SRR_HOME := $(abspath $(dir $(DESIGN_CONFIG))..)
+export SRR_HOME
+
+# sources as design.json lists them
+ifeq ($(origin VERILOG_FILES),undefined)
+VERILOG_FILES := $(addprefix $(SRR_HOME)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRR_HOME)/design.json))
+endif
+export VERILOG_FILES
+export SDC_FILE = $(SRR_HOME)/flow/srr.sdc
+
+# synthesis; the flow's sdc sources the functional one, so abc gets the period here
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 904.2
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# yosys maps every flop to DFFHQx4 unless it is barred, and that cell has no scan twin
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# synthesis maps to LVT alone; SLVT enters only by timing repair, which sees both flavours through CORNERS
+override export LIB_FILES = $(subst PLACEHOLDER,L,$(WC_NLDM_LIB_FILES_T)) $(SRR_MACRO_LIBS)
+
+# macros
+SRR_MACROS = fakeram7_2048x39 fakeram7_256x256
+SRR_MACRO_LIBS = $(foreach macro,$(SRR_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRR_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(SRR_MACRO_LIBS)
+
+# repair corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRR_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRR_MACRO_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# floorplan
+# orfs sizes a first outline of its own, which floorplan.tcl replaces
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.8
+export FOOTPRINT_TCL = $(SRR_HOME)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SRR_HOME)/flow/scan_swap.tcl
+# every macro is placed by floorplan.tcl; the macro placer only finds them fixed
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SRR_HOME)/flow/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(SRR_HOME)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SRR_HOME)/flow/supplies.tcl

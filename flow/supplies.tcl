@@ -1,0 +1,2 @@
+# cells added since the power grid join their supplies by the grid's own rules
+global_connect
