@@ -25,6 +25,7 @@
     "rtl/srr_grid_in.sv",
     "rtl/srr_seq.sv",
     "rtl/srr_lane_tree.sv",
+    "rtl/srr_lane_saturate.sv",
     "rtl/srr_lane.sv",
     "rtl/srr_echo_out.sv",
     "rtl/srr_apb_regs.sv",
@@ -69,6 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=users",
+      "+test=users +seed=2 +core_period_ns=3",
       "+test=stall",
       "+test=stall +seed=2",
       "+test=resets",

@@ -49,7 +49,7 @@ module srr_echo_out (
     echo_tdata <= echo_data;
   end
 
-  // ready latency one: a beat shown while the stall register is high is taken, and the registers move on at that edge
+  // ready latency one, so a beat shown while the stall register is high counts as taken and the registers move on
   assign echo_tvalid = valid & stall_n & ~reset;
 
 endmodule

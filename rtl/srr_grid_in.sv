@@ -89,8 +89,8 @@ module srr_grid_in (
     end
   end
 
-  // ready only while at most one entry is taken after this edge, because one more beat may arrive
-  // before the register sees it; it also falls one edge after the stall register
+  // ready only while at most one entry is held after this edge, because one more beat can arrive
+  // before the register sees it. It also falls one edge after the stall register.
   always_ff @(posedge clk) begin
     if (reset)
       grid_tready <= 1'b0;

@@ -39,7 +39,7 @@ module srr_lane (
     .gated_clk (gated_clk)
   );
 
-  // stage 1: carry-save -h*x plus the rounding constant, in two booth trees
+  // stage 1, carry-save -h*x plus the rounding constant, in two booth trees
   logic [34:0] sum_i_next;
   logic [34:0] carry_i_next;
   logic [34:0] sum_q_next;
@@ -96,7 +96,7 @@ module srr_lane (
     end
   end
 
-  // stage 2: carry-propagate add, t = -h*x + 2^(n - 1) - 1 with n = 15 - g
+  // stage 2, carry-propagate add of t = 2^(n - 1) - 1 - h*x with n = 15 - g, so that y - rnd(h*x, n) = y + floor(t / 2^n)
   logic [34:0] total_i;
   logic [34:0] total_q;
   logic [26:0] t_i;
@@ -129,29 +129,60 @@ module srr_lane (
     end
   end
 
-  // stage 3 into the echo register: y - rnd(h*x, n) = y + floor(t / 2^n), then saturate
+  // stage 3, q = floor(t / 2^n) = high * 2^15 + low, and the 17-bit sum y + low
   logic [2:0]         rest;
-  logic signed [26:0] quotient_i;
-  logic signed [26:0] quotient_q;
-  logic signed [15:0] y_i_value;
-  logic signed [15:0] y_q_value;
-  logic signed [26:0] difference_i;
-  logic signed [26:0] difference_q;
-  logic               overflow_i;
-  logic               overflow_q;
+  logic [26:0]        quotient_i;
+  logic [26:0]        quotient_q;
+  logic signed [16:0] partial_i;
+  logic signed [16:0] partial_q;
+  logic [11:0]        high_i;
+  logic [11:0]        high_q;
+  logic [16:0]        partial_i_3;
+  logic [16:0]        partial_q_3;
+  logic [11:0]        high_i_3;
+  logic [11:0]        high_q_3;
+  logic               valid_3;
+  logic               last_3;
 
   assign rest = 3'd7 - gain_2;
   assign quotient_i = signed'(t_i) >>> rest;
   assign quotient_q = signed'(t_q) >>> rest;
-  assign y_i_value = y_i_2;
-  assign y_q_value = y_q_2;
-  assign difference_i = quotient_i + 27'(y_i_value);
-  assign difference_q = quotient_q + 27'(y_q_value);
-  assign overflow_i = difference_i[26:15] != {12{difference_i[26]}};
-  assign overflow_q = difference_q[26:15] != {12{difference_q[26]}};
-  assign echo_i = overflow_i ? {difference_i[26], {15{~difference_i[26]}}} : difference_i[15:0];
-  assign echo_q = overflow_q ? {difference_q[26], {15{~difference_q[26]}}} : difference_q[15:0];
-  assign echo_valid = valid_2;
-  assign echo_last = last_2;
+  assign partial_i = signed'({2'b00, quotient_i[14:0]}) + 17'(signed'(y_i_2));
+  assign partial_q = signed'({2'b00, quotient_q[14:0]}) + 17'(signed'(y_q_2));
+  assign high_i = quotient_i[26:15];
+  assign high_q = quotient_q[26:15];
+
+  always_ff @(posedge gated_clk) begin
+    partial_i_3 <= partial_i;
+    partial_q_3 <= partial_q;
+    high_i_3 <= high_i;
+    high_q_3 <= high_q;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      valid_3 <= 1'b0;
+      last_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+      last_3 <= last_2;
+    end
+  end
+
+  // saturation into the echo register
+  srr_lane_saturate u_saturate_i (
+    .high    (high_i_3),
+    .partial (partial_i_3),
+    .e       (echo_i)
+  );
+
+  srr_lane_saturate u_saturate_q (
+    .high    (high_q_3),
+    .partial (partial_q_3),
+    .e       (echo_q)
+  );
+
+  assign echo_valid = valid_3;
+  assign echo_last = last_3;
 
 endmodule

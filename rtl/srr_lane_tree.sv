@@ -9,7 +9,7 @@ module srr_lane_tree (
   output logic [34:0] carry
 );
 
-  // sum + carry = -h_a*x_a -/+ h_b*x_b + 2^(14 - gain) - 1, modulo 2^35, in radix-4 booth rows
+  // sum + carry = 2^(14 - gain) - 1 - h_a*x_a + h_b*x_b (or - h_b*x_b with negate_b), modulo 2^35, in radix-4 booth rows
   localparam int WIDTH = 35;
 
   // each row is {~r[18], r[17:0]} - 2^18, so the 16 rows add -2^18 * 21845 * 2 here, less one for the rounding
@@ -52,7 +52,7 @@ module srr_lane_tree (
   assign h_a_extended = {h_a, 1'b0};
   assign h_b_extended = {h_b, 1'b0};
 
-  // rows: 8 for each product, the sign of row k joins row k + 1, the two last signs and the constant take three more
+  // 8 rows for each product, the sign of row k joins row k + 1, and the two last signs and the constant take three more
   logic [18:0][WIDTH-1:0] level_0;
 
   always_comb begin

@@ -45,6 +45,9 @@ module srr_seq (
   localparam int PHASE_STEP = LANES / STEP;
   localparam int PHASE_BITS = (PHASES > 4) ? 3 : (PHASES > 2) ? 2 : 1;
 
+  // with beats aligned to RBs every lane of a beat reads the same H word
+  localparam bit RB_ALIGNED = (12 * PORTS) % LANES == 0;
+
   // stall register replica
   (* keep *) logic stall_n;
   logic            gate_enable;
@@ -139,7 +142,7 @@ module srr_seq (
   assign fill = stall_n & active & ~fill_done & known & (kept_count != 2'd2) & (~covered | x_valid);
   assign x_pop = fill & covered;
 
-  // descriptors: the first starts the symbol, later ones are taken when the walk reaches the end of the current user
+  // the first descriptor starts the symbol, later ones are taken when the fill passes the end of the current user
   assign start = stall_n & ~active & dft_desc_valid;
   assign take_user = stall_n & active & ~known & dft_desc_valid;
   assign finish = active & beats_done & user_last;
@@ -189,7 +192,7 @@ module srr_seq (
     end
   end
 
-  // x window: entry 0 is the first subcarrier of the next beat
+  // x window, entry 0 holds the first subcarrier of the next beat
   logic [17:0] new_i;
   logic [17:0] new_q;
   logic [2:0]  new_gain;
@@ -274,6 +277,10 @@ module srr_seq (
     end
   end
 
+  logic [255:0] head_word;
+
+  assign head_word = head_odd ? h_odd : h_even;
+
   logic [LANES-1:0][17:0] next_x_i;
   logic [LANES-1:0][17:0] next_x_q;
   logic [LANES-1:0][2:0]  next_gain;
@@ -286,7 +293,6 @@ module srr_seq (
     logic [3:0]  position;
     logic        second;
     logic [2:0]  port;
-    logic        from_odd;
     logic [31:0] h_word;
     logic        lane_on;
     logic [31:0] y_word;
@@ -295,8 +301,14 @@ module srr_seq (
     assign position = first_port + 4'(lane);
     assign second = position[3];
     assign port = position[2:0];
-    assign from_odd = head_odd ^ (second & rb_end);
-    assign h_word = from_odd ? h_odd[32*port +: 32] : h_even[32*port +: 32];
+    if (RB_ALIGNED) begin : gen_aligned
+      assign h_word = head_word[32*port +: 32];
+    end else begin : gen_straddle
+      logic [31:0] next_word;
+
+      assign next_word = head_odd ? h_even[32*port +: 32] : h_odd[32*port +: 32];
+      assign h_word = (second & rb_end) ? next_word : head_word[32*port +: 32];
+    end
     assign lane_on = ~last_beat | (lane < LAST_COUNT);
     assign y_word = y_data[32*lane +: 32];
 
