@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/srr_func.sdc",
-      "constraints/srr_shift.sdc"
+      "constraints/srr_func.sdc"
     ]
   },
   "goal": {

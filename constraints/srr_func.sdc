@@ -55,7 +55,7 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {paddr[*] psel penable pwrite pw
 set_output_delay {*}$apb_clock -max 4000 [get_ports {prdata[*] pready pslverr irq}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {prdata[*] pready pslverr irq}]
 
-# scan ports, idle here since scan_en keeps every scan input unselected and scan_out low; given the tightest stream budget
+# scan ports are idle here, since scan_en keeps every scan input unselected and scan_out low, and take the tightest stream budget
 set_input_delay {*}$core_clock -max 362 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 362 [get_ports {scan_out[*]}]

@@ -6,8 +6,8 @@ edge. The five 2048x39 macros stand upright in a row in face-to-face pairs, the
 two 256x256 channel banks face each other in the north-east, and the logic fills
 the band below the row and the region below the banks. The floorplan, pins,
 power grid and scan insertion are written in ``flow/`` as scripts that find
-every object by query. Sizes below are those of the first placed run of the
-complete RTL at four lanes.
+every object by query. Sizes below are those of a placed run of the complete
+RTL at three lanes.
 
 Outline
 -------
@@ -25,17 +25,17 @@ lies on the 1 nm grid.
    * - quantity
      - value
    * - standard cell area, scan flops counted
-     - 8,628 um²
+     - 7,844 um²
    * - macro area (5 x 20.33 x 166.6 plus 2 x 33.25 x 84.0)
      - 22,521 um²
    * - core area at 54%
-     - (8,628 + 22,521) / 0.54 = 57,683 um²
+     - (7,844 + 22,521) / 0.54 = 56,230 um²
    * - die
-     - 274.050 x 219.240 um (1.250)
+     - 270.000 x 216.000 um (1.250)
    * - core
-     - 269.730 x 214.920 um, 796 rows
+     - 265.680 x 211.680 um, 784 rows
    * - utilization at the floorplan
-     - 53.7% (54.2% with the tap and end cells)
+     - 54.0% (54.4% with the tap and end cells)
 
 The outline is fixed when the RTL is frozen. Until then it follows the
 netlist, so a change of the cell area moves it.
@@ -62,37 +62,37 @@ of the 2048x39 pin edge) next to the band below the row.
    * - B0
      - fakeram7_2048x39
      - MY
-     - 10.160, 50.256
+     - 10.160, 46.992
      - channel A
    * - B1
      - fakeram7_2048x39
      - R0
-     - 49.885, 50.256
+     - 48.873, 46.992
      - channel A
    * - B2
      - fakeram7_2048x39
      - MY
-     - 74.215, 50.256
+     - 73.202, 46.992
      - channel B
    * - B3
      - fakeram7_2048x39
      - R0
-     - 113.940, 50.256
+     - 111.915, 46.992
      - channel B
    * - TW
      - fakeram7_2048x39
      - MY
-     - 138.270, 50.256
+     - 136.245, 46.992
      - mapper channel
    * - CH0
      - fakeram7_256x256
      - MY
-     - 177.995, 132.864
+     - 174.958, 129.600
      - bank channel
    * - CH1
      - fakeram7_256x256
      - R0
-     - 230.640, 132.864
+     - 226.590, 129.600
      - bank channel
 
 From west to east the row holds an edge gap of 8 um, B0, channel A, B1, a
@@ -100,13 +100,13 @@ closed gap of 4 um between macro backs, B2, channel B, B3, a second closed gap,
 TW, the mapper channel, CH0, the bank channel, CH1 and the east edge gap. The
 four channels share what the macros and gaps leave of the core width:
 
-   (269.730 − 5 x 20.33 − 2 x 33.25 − 2 x 8 − 2 x 4) / 4 = 19.4 um
+   (265.680 − 5 x 20.33 − 2 x 33.25 − 2 x 8 − 2 x 4) / 4 = 18.4 um
 
 Each macro's top lies on the last row edge below the core's top. The band below
-the 2048x39 row is 48.1 um tall and runs the full core width. It holds the
+the 2048x39 row is 44.8 um tall and runs the full core width. It holds the
 grid input at the west edge, the butterflies and twiddle multiply below the
 centre of the row, and the Y transport toward the lanes. The lanes sit in the
-130.7 um below the channel banks, next to the echo pins. The mapper channel is
+127.4 um below the channel banks, next to the echo pins. The mapper channel is
 open to the south below CH0, so the mapper and the twiddle address logic join
 the band there.
 
@@ -137,45 +137,45 @@ pins are on M5, west and east pins on M4, each 0.192 um long.
      - pitch
    * - cw_*
      - north
-     - over the mapper channel, 160.6 to 176.0 um
+     - over the mapper channel, 158.6 to 173.0 um
      - 67
      - 0.192 um
    * - chan_*
      - north
-     - over CH0, the bank channel and CH1, 178.0 to 263.9 um
+     - over CH0, the bank channel and CH1, 175.0 to 259.8 um
      - 259
      - 0.288 um
    * - grid_*
      - west
-     - along the band, 2.2 to 48.3 um
-     - 131
-     - 0.336 um
+     - along the band, 2.2 to 45.0 um
+     - 99
+     - 0.432 um
    * - echo_*
      - east
-     - below the channel banks, 2.2 to 130.9 um
-     - 131
-     - 0.960 um
+     - below the channel banks, 2.2 to 127.6 um
+     - 99
+     - 1.248 um
    * - APB, pclk, presetn
      - south
-     - 41.1 to 133.0 um
+     - 40.5 to 131.0 um
      - 84
      - 1.056 um
    * - clk_core, core_rst_n
      - south
-     - centre, 135.0 to 139.0 um
+     - centre, 133.0 to 137.0 um
      - 2
      - 1.968 um
    * - scan_en, test_mode, scan_in, scan_out
      - south
-     - 141.0 to 205.5 um
+     - 139.0 to 202.5 um
      - 18
-     - 3.552 um
+     - 3.504 um
 
 Clocking and constraints
 ------------------------
 
 clk_core enters at the centre of the south edge and pclk at the west end of
-the APB group. The tree over clk_core, its ten clock gates and the seven macro
+the APB group. The tree over clk_core, its clock gates and the seven macro
 clock pins is built by the clock tree stage. The constraints are arranged by
 mode:
 
@@ -266,6 +266,14 @@ arrays break the cut spacing rules there. Signals are routed on M2 to M7, and
 the M7 straps take about 6% of its tracks. Cells added after the grid (port buffers,
 repair and scan cells) are joined to VDD and VSS by the grid's own connection
 rules after detailed placement.
+
+Placement
+---------
+
+Global placement aims at a density of 0.70. Cells fill only about a quarter of
+the core outside the macros, and at the stock target of 0.60 the placer spread
+the butterfly cones far enough to lose about 30 ps of slack on the same
+netlist.
 
 Scan
 ----

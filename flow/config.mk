@@ -12,7 +12,7 @@ endif
 export VERILOG_FILES
 export SDC_FILE = $(SRR_HOME)/flow/srr.sdc
 
-# synthesis; the flow's sdc sources the functional one, so abc gets the period here
+# synthesis, with the period given here because the flow's sdc only sources the functional one
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 904.2
 export CORNER = WC
@@ -23,7 +23,7 @@ export SYNTH_ARGS = -noabc
 # yosys maps every flop to DFFHQx4 unless it is barred, and that cell has no scan twin
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# synthesis maps to LVT alone; SLVT enters only by timing repair, which sees both flavours through CORNERS
+# synthesis maps to LVT alone, and SLVT enters only by timing repair, which sees both flavours through the corners
 override export LIB_FILES = $(subst PLACEHOLDER,L,$(WC_NLDM_LIB_FILES_T)) $(SRR_MACRO_LIBS)
 
 # macros
@@ -44,13 +44,14 @@ export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.8
 export FOOTPRINT_TCL = $(SRR_HOME)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SRR_HOME)/flow/scan_swap.tcl
-# every macro is placed by floorplan.tcl; the macro placer only finds them fixed
+# floorplan.tcl places every macro, so the macro placer finds them all fixed
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(SRR_HOME)/flow/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# placement, denser than the stock 0.60, because cells fill only a quarter of the free core and the datapath cones must stay short
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(SRR_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SRR_HOME)/flow/supplies.tcl

@@ -67,7 +67,7 @@ foreach clock {clk_core pclk} {
   }
 }
 
-# shared nets: the buffered scan enable, as the flops already see it
+# buffered scan enable, as the flops already see it
 set first [lindex $order 0]
 set scan_enable [[$first findITerm SE] getNet]
 
@@ -89,7 +89,7 @@ proc output_net {inst pin} {
   return $net
 }
 
-# chains balanced to within one flop; a lockup latch on the launching clock where a chain changes clock
+# chains balanced to within one flop, with a lockup latch on the launching clock where a chain changes clock
 set total [llength $order]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -123,7 +123,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_clock_net [[$flop findITerm CLK] getNet]
   }
 
-  # scan_out held low outside shift by the scan enable; the tie that drove it in the netlist goes
+  # scan_out held low outside shift by the scan enable, in place of the tie that drove it in the netlist
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   set output [$output_port getNet]
   if {[llength [$output getBTerms]] != 1} {

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# plain flops become their scan twins with the enable on scan_en; scan inputs stay open until the chains are stitched.
+# plain flops become their scan twins with the enable on scan_en, and scan inputs stay open until the chains are stitched.
 # odb refuses swapMaster between masters with different pins, so each flop is made again under its own name.
 set swapped 0
 set kept {}
