@@ -236,7 +236,8 @@ Butterflies
    rounded to the nearest integer (no value lies on a tie). The constants are
    ±131,072 and 0 for radix 2 and 4, −65,536 and ±113,512 for radix 3, and
    40,503, −106,039, ±124,657 and ±77,042 for radix 5. V_k = rnd(Y_k, 17 + ss)
-   in each component, where ss is the stage's shift.
+   in each component, where ss is the stage's shift, taken modulo 2^18 like Z_k
+   below.
 
 Twiddles
    Output k of the butterfly at offset q is multiplied by W = W_N^e with

@@ -64,7 +64,7 @@ module srr_dft (
   logic [11:0]       write_address;
   logic [11:0]       context_points;
   logic [6:0][2:0]   context_radices;
-  logic [6:0][11:0]  context_spans;
+  logic [6:0][11:0]  context_steps;
 
   logic [35:0]       butterfly_input;
   logic [17:0]       butterfly_out_i;
@@ -186,7 +186,7 @@ module srr_dft (
     .write_address   (write_address),
     .context_points  (context_points),
     .context_radices (context_radices),
-    .context_spans   (context_spans)
+    .context_steps   (context_steps)
   );
 
   assign butterfly_input = read_data[read_side];
@@ -243,7 +243,7 @@ module srr_dft (
     .start_side (result_side),
     .points     (context_points),
     .radices    (context_radices),
-    .spans      (context_spans),
+    .steps      (context_steps),
     .busy       (unload_busy),
     .issue      (unload_issue),
     .side       (unload_side),

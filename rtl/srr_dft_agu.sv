@@ -21,13 +21,15 @@ module srr_dft_agu (
   logic [11:0] step;
   logic [11:0] jump;
   logic [11:0] twiddle_step;
+  logic [11:0] span_last;
+  logic [2:0]  radix_last;
   logic        butterfly_end;
   logic        block_end;
 
   // element c*B + q + m*L of the pass, exponent m*q*P(s-1)
   assign last = valid && remaining == 12'd0;
-  assign butterfly_end = digit == radix - 3'd1;
-  assign block_end = offset == span - 12'd1;
+  assign butterfly_end = digit == radix_last;
+  assign block_end = offset == span_last;
   assign next_base = block_end ? base + jump : base + 12'd1;
 
   always_ff @(posedge clk) begin
@@ -51,6 +53,8 @@ module srr_dft_agu (
       step <= 12'd0;
       jump <= block - span + 12'd1;
       twiddle_step <= stride;
+      span_last <= span - 12'd1;
+      radix_last <= radix - 3'd1;
     end else if (valid) begin
       remaining <= remaining - 12'd1;
 

@@ -16,7 +16,6 @@ module srr_dft_bfly (
 
   logic                        radix3;
   logic                        radix4;
-  logic                        radix5;
   logic                        h_load;
   logic                        h_second;
   logic                        a_active;
@@ -27,8 +26,20 @@ module srr_dft_bfly (
   logic [1:0]                  b_sign;
   logic [1:0]                  c_sign;
   logic [2:0]                  d_sign;
+  logic [1:0]                  select_next;
+  logic [1:0]                  b_next;
+  logic [1:0]                  c_next;
+  logic [2:0]                  d_next;
 
   logic [1:0][17:0]            input_part;
+  logic                        sum_valid;
+  logic                        sum_first;
+  logic                        sum_last;
+  logic [5:0][3:0]             sum_coefficient;
+  logic [5:0][2:0]             negations;
+  logic [5:0][2:0]             sum_negations;
+  logic                        next_active;
+  logic [2:0]                  next_digit;
   logic [1:0][5:0][SW-1:0]     sums;
   logic [3:0][SW-1:0]          held;
   logic [3:0][SW-1:0]          operand;
@@ -40,18 +51,48 @@ module srr_dft_bfly (
   logic [1:0][PW-1:0]          d3_product;
   logic [1:0][PW-1:0]          d1_product;
   logic [1:0][PW-1:0]          d2_product;
-  logic [1:0][1:0][PW-1:0]     partial;
-  logic [1:0][1:0][PW-1:0]     partial_next;
+  logic [1:0][2:0][PW-1:0]     partial;
+  logic [1:0][2:0][PW-1:0]     partial_next;
   logic [1:0][PW-1:0]          total;
   logic [1:0][17:0]            result;
 
   assign radix3 = radix == 3'd3;
   assign radix4 = radix == 3'd4;
-  assign radix5 = radix == 3'd5;
-  assign input_part[0] = in_i;
-  assign input_part[1] = in_q;
 
-  // outputs 0 to r-1 leave one per cycle, two cycles after the last input
+  // input register, with the sum coefficients decoded from the incoming digit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_part[0] <= in_i;
+    input_part[1] <= in_q;
+    sum_first <= in_digit == 3'd0;
+    sum_last <= in_digit == radix - 3'd1;
+    sum_coefficient <= coefficient;
+    sum_negations <= negations;
+  end
+
+  // outputs 0 to r-1 follow one per cycle from the second cycle after the last sum.
+  // The row selection is decoded from the next output's digit and registered.
+  always_comb begin
+    next_active = a_active;
+    next_digit = a_digit;
+
+    if (h_load) begin
+      next_active = 1'b1;
+      next_digit = 3'd0;
+    end else if (a_active && a_digit == radix - 3'd1) begin
+      next_active = 1'b0;
+    end else if (a_active) begin
+      next_digit = a_digit + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       h_load <= 1'b0;
@@ -59,17 +100,10 @@ module srr_dft_bfly (
       a_active <= 1'b0;
       a_digit <= 3'd0;
     end else begin
-      h_load <= in_valid && in_digit == radix - 3'd1;
+      h_load <= sum_valid && sum_last;
       h_second <= h_load;
-
-      if (h_load) begin
-        a_active <= 1'b1;
-        a_digit <= 3'd0;
-      end else if (a_active && a_digit == radix - 3'd1) begin
-        a_active <= 1'b0;
-      end else if (a_active) begin
-        a_digit <= a_digit + 3'd1;
-      end
+      a_active <= next_active;
+      a_digit <= next_digit;
     end
   end
 
@@ -144,6 +178,32 @@ module srr_dft_bfly (
     endcase
   end
 
+  // a subtracted input is added inverted, and the +1s of the whole butterfly start the sum
+  always_comb begin
+    negations = '0;
+
+    case (radix)
+      3'd2: begin
+        negations[1] = 3'd1;
+      end
+      3'd3: begin
+        negations[1] = 3'd2;
+        negations[2] = 3'd1;
+      end
+      3'd4: begin
+        negations[1] = 3'd1;
+        negations[3] = 3'd1;
+      end
+      default: begin
+        negations[1] = 3'd4;
+        negations[2] = 3'd2;
+        negations[3] = 3'd2;
+        negations[4] = 3'd1;
+        negations[5] = 3'd1;
+      end
+    endcase
+  end
+
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [SW-1:0]          a;
     logic [PW-1:0]          row_a;
@@ -152,6 +212,7 @@ module srr_dft_bfly (
     logic                   negate_d;
     logic [2:0]             ones;
     logic [7:0][PW-1:0]     rows_final;
+    logic [1:0][PW-1:0]     last_rows;
 
     assign a = SW'(signed'(input_part[part]));
 
@@ -160,13 +221,13 @@ module srr_dft_bfly (
       logic [SW-1:0] term;
       logic [SW-1:0] start;
 
-      assign code = coefficient[slot];
+      assign code = sum_coefficient[slot];
       assign term = code[2] ? '0 : a << code[1:0];
-      assign start = in_digit == 3'd0 ? '0 : sums[part][slot];
+      assign start = sum_first ? SW'(sum_negations[slot]) : sums[part][slot];
 
       always_ff @(posedge clk) begin
-        if (in_valid) begin
-          sums[part][slot] <= start + (code[3] ? ~term : term) + SW'(code[3]);
+        if (sum_valid) begin
+          sums[part][slot] <= start + (code[3] ? ~term : term);
         end
       end
     end
@@ -215,14 +276,16 @@ module srr_dft_bfly (
     assign ones = 3'(b_sign[0] && b_sign[1]) + 3'(c_sign[0] && negate_c) + 3'(d_sign[0] && negate_d);
     assign rows_final[7] = (PW'(1) << (5'd16 + 5'(shift))) + (PW'(ones) << 1);
 
-    srr_dft_compress #(.ROWS(8), .WIDTH(PW)) u_final (.rows(rows_final), .sums(partial_next[part]));
+    srr_dft_compress #(.ROWS(8), .OUTPUTS(3), .WIDTH(PW)) u_final (.rows(rows_final), .sums(partial_next[part]));
 
     always_ff @(posedge clk) begin
       partial[part] <= partial_next[part];
     end
 
     // round by 17 + s, wrap to 18 bits
-    assign total[part] = partial[part][0] + partial[part][1];
+    srr_dft_compress #(.ROWS(3), .WIDTH(PW)) u_last (.rows(partial[part]), .sums(last_rows));
+
+    assign total[part] = last_rows[0] + last_rows[1];
 
     always_ff @(posedge clk) begin
       case (shift)
@@ -234,49 +297,56 @@ module srr_dft_bfly (
     end
   end
 
-  // row selection for output k (a_select 0: first sum 0, 1: first sum 1, 2 and 3: first sum 1 at 2^16 and 2^15)
+  // row selection for output k, a_select picking first sum 0 or first sum 1 at 2^17, 2^16 or 2^15
   always_comb begin
-    a_select = 2'd0;
-    b_sign = 2'b00;
-    c_sign = 2'b00;
-    d_sign = 3'b000;
+    select_next = 2'd0;
+    b_next = 2'b00;
+    c_next = 2'b00;
+    d_next = 3'b000;
 
     case (radix)
       3'd2: begin
-        a_select = a_digit[0] ? 2'd1 : 2'd0;
+        select_next = next_digit[0] ? 2'd1 : 2'd0;
       end
       3'd3: begin
-        if (a_digit != 3'd0) begin
-          a_select = 2'd2;
-          c_sign = a_digit == 3'd1 ? 2'b11 : 2'b01;
+        if (next_digit != 3'd0) begin
+          select_next = 2'd2;
+          c_next = next_digit == 3'd1 ? 2'b11 : 2'b01;
         end
       end
       3'd4: begin
-        a_select = a_digit[0] ? 2'd1 : 2'd0;
-        if (a_digit[0]) begin
-          c_sign = a_digit[1] ? 2'b01 : 2'b11;
+        select_next = next_digit[0] ? 2'd1 : 2'd0;
+        if (next_digit[0]) begin
+          c_next = next_digit[1] ? 2'b01 : 2'b11;
         end else begin
-          b_sign = a_digit[1] ? 2'b11 : 2'b01;
+          b_next = next_digit[1] ? 2'b11 : 2'b01;
         end
       end
       default: begin
-        if (a_digit != 3'd0) begin
-          a_select = 2'd3;
-          b_sign = (a_digit == 3'd1 || a_digit == 3'd4) ? 2'b01 : 2'b11;
-          c_sign = (a_digit == 3'd1 || a_digit == 3'd2) ? 2'b11 : 2'b01;
-          case (a_digit)
-            3'd1: d_sign = 3'b011;
-            3'd2: d_sign = 3'b101;
-            3'd3: d_sign = 3'b111;
-            default: d_sign = 3'b001;
+        if (next_digit != 3'd0) begin
+          select_next = 2'd3;
+          b_next = (next_digit == 3'd1 || next_digit == 3'd4) ? 2'b01 : 2'b11;
+          c_next = (next_digit == 3'd1 || next_digit == 3'd2) ? 2'b11 : 2'b01;
+          case (next_digit)
+            3'd1: d_next = 3'b011;
+            3'd2: d_next = 3'b101;
+            3'd3: d_next = 3'b111;
+            default: d_next = 3'b001;
           endcase
         end
       end
     endcase
   end
 
-  // constant products, in-phase parts in the first cycle and quadrature parts in the second;
-  // the running sums are reused from the next input on, so the quadrature operands are held
+  always_ff @(posedge clk) begin
+    a_select <= select_next;
+    b_sign <= b_next;
+    c_sign <= c_next;
+    d_sign <= d_next;
+  end
+
+  // constant products, in-phase parts in the first cycle and quadrature parts in the second.
+  // The running sums restart with the next input, so the quadrature operands are held.
   always_ff @(posedge clk) begin
     if (h_load) begin
       held <= sums[1][5:2];

@@ -54,8 +54,8 @@ module srr_dft_cmul #(
 
   localparam int TERMS = term_count();
 
-  // each term spans IN_WIDTH bits with its sign bit inverted; the last row holds
-  // the sign corrections and the +1 of every negative (inverted) term
+  // each term spans IN_WIDTH bits with its sign bit inverted, and the last row holds
+  // the sign corrections and the +1 of every inverted term
   function automatic logic [WIDTH-1:0] correction();
     logic [WIDTH-1:0] sum;
     sum = '0;

@@ -28,7 +28,7 @@ module srr_dft_pass (
   output logic [11:0]       write_address,
   output logic [11:0]       context_points,
   output logic [6:0][2:0]   context_radices,
-  output logic [6:0][11:0]  context_spans
+  output logic [6:0][11:0]  context_steps
 );
 
   typedef enum logic [2:0] {
@@ -49,11 +49,13 @@ module srr_dft_pass (
   logic [2:0]              stage;
   logic [11:0]             stride;
   logic [11:0]             span_product;
+  logic [11:0]             previous_span;
   logic [11:0]             span_times_radix;
   logic [11:0]             stride_times_radix;
+  logic [6:0][11:0]        context_spans;
   logic [11:0]             span;
   logic [11:0]             block;
-  logic [2:0]              output_delay;
+  logic [3:0]              output_delay;
   logic                    output_start;
   logic                    output_started;
   logic [2:0]              read_digit;
@@ -79,7 +81,7 @@ module srr_dft_pass (
   assign span_times_radix = times_radix(span_product, context_radices[stage]);
   assign stride_times_radix = times_radix(stride, radix);
   assign write_side = !read_side;
-  assign output_start = state == PASS_RUN && output_delay == 3'd1;
+  assign output_start = state == PASS_RUN && output_delay == 4'd1;
   assign pass_complete = state == PASS_RUN && output_started && !output_address_valid && write_valid_line == '0;
 
   always_ff @(posedge clk) begin
@@ -132,7 +134,8 @@ module srr_dft_pass (
     end
   end
 
-  // spans L(s) = N / P(s), built from the last stage back
+  // spans L(s) = N / P(s), built from the last stage back, and the unload's address steps
+  // L(j) + L(j-1) - N for a carry into digit j (L(0) = N)
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
       context_num_rb <= num_rb;
@@ -141,6 +144,7 @@ module srr_dft_pass (
       context_radices <= radices;
       context_shifts <= shifts;
       context_spans <= '0;
+      context_steps <= '0;
       stage <= passes - 3'd1;
       span_product <= 12'd1;
     end
@@ -148,6 +152,15 @@ module srr_dft_pass (
     if (state == SPANS) begin
       context_spans[stage] <= span_product;
       span_product <= span_times_radix;
+      previous_span <= span_product;
+
+      if (stage != context_passes - 3'd1) begin
+        context_steps[stage + 3'd1] <= previous_span + span_product - context_points;
+      end
+
+      if (stage == 3'd0) begin
+        context_steps[0] <= span_product;
+      end
 
       if (stage != 3'd0) begin
         stage <= stage - 3'd1;
@@ -174,17 +187,17 @@ module srr_dft_pass (
     end
   end
 
-  // the output side runs r + 2 cycles behind the reads
+  // the output side runs r + 3 cycles behind the reads
   always_ff @(posedge clk) begin
     if (reset) begin
-      output_delay <= 3'd0;
+      output_delay <= 4'd0;
       output_started <= 1'b0;
     end else begin
       if (state == PASS_START) begin
-        output_delay <= radix + 3'd2;
+        output_delay <= 4'(radix) + 4'd3;
         output_started <= 1'b0;
-      end else if (output_delay != 3'd0) begin
-        output_delay <= output_delay - 3'd1;
+      end else if (output_delay != 4'd0) begin
+        output_delay <= output_delay - 4'd1;
       end
 
       if (output_start) begin

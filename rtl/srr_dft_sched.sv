@@ -20,6 +20,7 @@ module srr_dft_sched (
   typedef enum logic [2:0] {
     IDLE,
     FACTOR,
+    TABLE,
     MULTIPLY,
     COMPARE,
     READY,
@@ -47,6 +48,7 @@ module srr_dft_sched (
   srr_pkg::seq_desc_t  push_word;
   logic                fifo_room;
 
+  logic [8:0]          rb_count;
   logic [3:0]          trailing;
   logic [8:0]          odd_part;
   logic [2:0]          odd_threes;
@@ -54,10 +56,10 @@ module srr_dft_sched (
   logic [2:0]          fours;
   logic                has_two;
   logic [2:0]          radix;
+  logic [6:0][2:0]     radix_plan;
   logic [26:0]         bound_times_radix;
   logic [1:0]          stage_shift;
 
-  // descriptor intake
   // an empty descriptor goes straight to the fifo once the user ahead of it is pushed
   always_comb begin
     if (map_desc.num_rb == 9'd0) begin
@@ -72,16 +74,18 @@ module srr_dft_sched (
   assign pending_ready = (state == READY) && fifo_room;
 
   // factor M = 2^a 3^b 5^c
+  assign rb_count = descriptor.num_rb;
+
   always_comb begin
     trailing = 4'd8;
     for (int position = 8; position >= 0; position--) begin
-      if (descriptor.num_rb[position]) begin
+      if (rb_count[position]) begin
         trailing = 4'(position);
       end
     end
   end
 
-  assign odd_part = descriptor.num_rb >> trailing;
+  assign odd_part = rb_count >> trailing;
 
   always_comb begin
     case (odd_part)
@@ -104,21 +108,21 @@ module srr_dft_sched (
   end
 
   // N = 12 M = 2^(a+2) 3^(b+1) 5^c
-  assign fours = 3'((twos) >> 1);
+  assign fours = 3'(twos >> 1);
   assign has_two = twos[0];
 
   always_comb begin
     for (int index = 0; index < 7; index++) begin
       if (3'(index) < fours) begin
-        radices[index] = 3'd4;
+        radix_plan[index] = 3'd4;
       end else if (3'(index) == fours && has_two) begin
-        radices[index] = 3'd2;
+        radix_plan[index] = 3'd2;
       end else if (3'(index) < fours + 3'(has_two) + threes) begin
-        radices[index] = 3'd3;
+        radix_plan[index] = 3'd3;
       end else if (3'(index) < passes) begin
-        radices[index] = 3'd5;
+        radix_plan[index] = 3'd5;
       end else begin
-        radices[index] = 3'd1;
+        radix_plan[index] = 3'd1;
       end
     end
   end
@@ -159,6 +163,9 @@ module srr_dft_sched (
           end
         end
         FACTOR: begin
+          state <= TABLE;
+        end
+        TABLE: begin
           state <= MULTIPLY;
         end
         MULTIPLY: begin
@@ -201,6 +208,10 @@ module srr_dft_sched (
       bound <= POINT_BOUND;
       limit <= LIMIT;
       total_shift <= 4'd0;
+    end
+
+    if (state == TABLE) begin
+      radices <= radix_plan;
     end
 
     if (state == MULTIPLY) begin

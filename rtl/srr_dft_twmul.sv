@@ -72,10 +72,11 @@ module srr_dft_twmul (
       assign rows[index] = MW'({~term[FW-1], term[FW-2:0]}) << (2 * index);
     end
 
-    always_comb begin
-      ones = '0;
-      for (int index = 0; index < 10; index++) begin
-        ones[2 * index] = digits[index][2];
+    for (genvar bit_index = 0; bit_index < MW; bit_index++) begin : g_ones
+      if (bit_index % 2 == 0 && bit_index < 20) begin : g_digit_one
+        assign ones[bit_index] = digits[bit_index / 2][2];
+      end else begin : g_zero
+        assign ones[bit_index] = 1'b0;
       end
     end
 

@@ -7,7 +7,7 @@ module srr_dft_unload (
   input  logic              start_side,
   input  logic [11:0]       points,
   input  logic [6:0][2:0]   radices,
-  input  logic [6:0][11:0]  spans,
+  input  logic [6:0][11:0]  steps,
   output logic              busy,
   output logic              issue,
   output logic              side,
@@ -32,8 +32,6 @@ module srr_dft_unload (
   logic [11:0]           position_next;
   logic [6:0]            at_max;
   logic [2:0]            carry_stage;
-  logic [11:0]           span_here;
-  logic [11:0]           span_below;
   logic                  in_flight;
   logic                  in_flight_high;
   logic                  arrival;
@@ -48,6 +46,8 @@ module srr_dft_unload (
   logic [1:0]            take;
   logic [1:0][1:0]       count_next;
   logic                  head;
+  logic [1:0][35:0]      head_entries;
+  logic [35:0]           head_word;
   logic [2:0]            room_count;
 
   // read address generator and read pipeline hold with the stall
@@ -82,12 +82,11 @@ module srr_dft_unload (
     end
   end
 
-  // the digits below the carry return to zero: their weights sum to N - L(j-1)
-  assign span_here = spans[carry_stage];
-  assign span_below = carry_stage == 3'd0 ? points : spans[carry_stage - 3'd1];
-  assign position_next = address + span_here + span_below - points;
+  // a carry into digit j returns the digits below it to zero, a step of L(j) + L(j-1) - N
+  assign position_next = address + steps[carry_stage];
 
-  // a read is issued only when the hold stage has room for it and the reads in flight
+  // a read is issued only when the hold stage has room for it and the reads in flight.
+  // A pop frees its entry for a read in the same cycle.
   assign room_count = 3'(count[side]) + 3'(in_flight) + 3'(arrival) - 3'(take[side]);
   assign issue = active && stall_n && room_count <= 3'd1;
   assign role[0] = (active || in_flight) && !side;
@@ -151,7 +150,9 @@ module srr_dft_unload (
 
   assign busy = pending || active || in_flight || arrival;
 
-  // two-entry hold stage for each buffer, on the free-running clock
+  // two-entry hold stage for each buffer, on the free-running clock. Its entries take the
+  // macro outputs through an entry select only, since a register ahead of them would
+  // lengthen the credit loop to four cycles and the unload to one read in two.
   assign capture[0] = arrival && !arrival_side;
   assign capture[1] = arrival && arrival_side;
   assign take[0] = x_pop && x_valid && !head;
@@ -202,8 +203,10 @@ module srr_dft_unload (
     end
   end
 
+  assign head_entries = head ? hold[1] : hold[0];
+  assign head_word = (head ? read_pointer[1] : read_pointer[0]) ? head_entries[1] : head_entries[0];
   assign x_valid = count[head] != 2'd0;
-  assign x_i = hold[head][read_pointer[head]][17:0];
-  assign x_q = hold[head][read_pointer[head]][35:18];
+  assign x_i = head_word[17:0];
+  assign x_q = head_word[35:18];
 
 endmodule
