@@ -54,4 +54,4 @@ export MAX_ROUTING_LAYER = M7
 # placement, denser than the stock 0.60, because cells fill only a quarter of the free core and the datapath cones must stay short
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(SRR_HOME)/flow/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(SRR_HOME)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(SRR_HOME)/flow/post_place.tcl

@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is at SS
+(0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, from placement
+parasitics, with ideal clocks. Hold, global-route overflow and DRC are not
+measured before the clock tree and routing, so those columns stay empty until
+then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells synthesized
+     - cells placed
+     - std cell area (um2)
+     - core area (um2)
+   * - P1
+     - 4
+     - detailed placement
+     - −257.0
+     - −63,900
+     -
+     -
+     -
+     - 65,744
+     - 74,851 with taps
+     - 9,040
+     - 57,970
+   * - P2
+     - 3
+     - detailed placement
+     - −137.5
+     - −8,800
+     -
+     -
+     -
+     - 58,652
+     -
+     - 7,390 (synthesized)
+     - 56,520
+   * - P3
+     - 3
+     - detailed placement with setup repair
+     - −3.9
+     - −17.9
+     -
+     -
+     -
+     - 58,676
+     - 57,663
+     - 8,070
+     - 56,520
+
+Cells placed count standard cells without taps and end caps, except where
+marked. Records of the
+runs are in sizing.rst (P1, P2) and placement.rst (P3). The placement
+picture of P3 is placed.png.
