@@ -8,7 +8,7 @@ export FLOW_HOME
 test: ci
 
 # ci steps, tallied by scripts/ci.sh
-CI_STEPS = model-check function bench-lanes3 bench-lanes5 place-ci floorplan-check early-check
+CI_STEPS = model-check function bench-lanes4 bench-lanes5 place-ci floorplan-check early-check
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
@@ -18,7 +18,7 @@ model-check:
 	$(PYTHON) model/check_schedule.py
 
 function:
-	signoff run signoff/srr.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run signoff/srr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 include tb/bench.mk
 include flow/flow.mk

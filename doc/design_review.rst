@@ -25,7 +25,7 @@ testbench.
      - high
      - Schedule from the bound N·a·√2 per component after every stage, with an
        integer rule and a margin of 512 LSB.
-     - model/check_schedule.py over all 53 sizes; ``test=corners`` at N = 3,240
+     - model/check_schedule.py over all 53 sizes; ``test=directed`` at N = 3,240
        and N = 12
    * - R2
      - Channel writes had no slot reference. Early estimates were written inside
@@ -52,15 +52,17 @@ testbench.
      - high
      - Two-entry hold stage on the free-running clock after every stall-governed
        read port. Macro clocks and chip enables are never gated by the stall.
-     - ``test=stall`` with random echo_tready, and a directed stall after a
-       user's last unload read with a 1-RB next user
+     - ``test=stall`` with random, pulsed and burst echo_tready over many
+       boundaries of a 1-RB user after a larger one. The bench cannot aim a
+       stall at the exact cycle after the last unload read, so this case is
+       covered statistically
    * - R5
      - The stall's clock gates also blocked synchronous resets, so a core reset
        during a stall left the lanes and sequencer in their old state.
      - high
      - Every functional gate enable is forced on during the core reset, and
        echo_tvalid is held low in reset.
-     - ``test=core_reset`` with echo_tready low from power-up and a reset
+     - ``test=resets`` with echo_tready low from power-up and a reset
        mid-symbol during a stall
    * - R6
      - A hand-placed clock trunk with tens of gated branches left 84 ps of skew
@@ -84,14 +86,14 @@ testbench.
      - medium
      - During the core reset a twiddle access completes at once with PSLVERR,
        and a waiting one is released with PSLVERR.
-     - ``test=resets`` with core_rst_n held low and in each phase of the
-       handshake, with a PREADY watchdog
+     - ``test=handshake`` with core_rst_n held low and a reset in each cycle
+       of a table write, with a PREADY watchdog
    * - R9
      - Rounding the lane product into Q1.15 before the subtraction wrapped legal
        products (H = 0.75 − 0.75j with a large X gives 1.365).
      - medium
      - The rounded product keeps its integer bits, and only Y − HX saturates.
-     - ``test=corners`` lane extremes; model self-test
+     - ``test=directed`` lane extremes; model self-test
    * - R10
      - The throughput figure assumed that the large user's load overlaps, which
        it cannot. A full-band symbol takes about 32,500 cycles at four lanes.
@@ -104,7 +106,7 @@ testbench.
      - medium
      - LANES chosen from the count as placed with these buffers estimated, the
        synthesized target near 45,000.
-     - trial placement cell count in runs/
+     - runs P1 to P3 (sizing and placement records)
    * - R12
      - Macro orientation was stated two ways, and flipping the clock pins south
        would put rd_out 100 to 170 um from the band.
@@ -119,7 +121,7 @@ testbench.
      - high
      - The lane scales its product by 2^g, with g published per size, so that
        the factor folded into the estimate lies between 0.5 and 1.
-     - model self-test of the factor over all sizes; ``test=corners``
+     - model self-test of the factor over all sizes; ``test=directed``
    * - R14
      - A slot without decoded users broke the pairing of channel writes with
        slots. Either reading of the plan left an estimator that writes every
@@ -136,7 +138,8 @@ testbench.
      - Both edges of each reset are synchronized by plain flops without
        asynchronous clear, and their latency is part of the minimum reset
        length.
-     - sign-off's crossing check on the reset scheme; ``test=resets``
+     - ``test=resets``; sign-off's crossing check on the reset scheme (not run
+       yet)
    * - R16
      - A reset of one domain cleared handshake data that the other domain was
        still using, so a read could return zero without PSLVERR, or a write
@@ -144,7 +147,8 @@ testbench.
      - medium
      - The held address, direction, write data and read data have no reset and
        are loaded only for a new access.
-     - ``test=resets`` with a reset in each cycle of a twiddle transfer
+     - ``test=handshake`` with a core or APB reset in each cycle of a table
+       write, no partial word
    * - R17
      - Two events within one pclk period cancelled in the toggle synchronizer,
        so two bad headers two cycles apart left no trace in STATUS.

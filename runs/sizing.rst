@@ -1,5 +1,5 @@
 Sizing: LANES from the first synthesis
-=====================================
+======================================
 
 Run P1 took the complete RTL at four lanes through synthesis and placement in
 ORFS with the project's floorplan (density 0.60). Run P2 repeated it at three

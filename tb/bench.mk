@@ -1,4 +1,4 @@
-# testbench: vectors, Verilator runs at 4 lanes, and runs at 3 and 5 lanes
+# testbench: vectors, Verilator runs at the lanes as built, and runs at 3, 4 and 5 lanes
 
 TB_PYTHON ?= python3
 TB_VERILATOR ?= verilator
@@ -8,8 +8,8 @@ TB_BUILD ?= build/tb
 TB_PERIOD_NS ?= 0.9042
 
 # the bench section's plusargs entries of design.json, with commas for spaces
-TB_RUNS := test=workload test=users test=stall test=stall,seed=2 test=resets test=resets,seed=2 \
-	test=handshake test=headers test=slots test=directed
+TB_RUNS := test=workload test=users test=users,seed=2,core_period_ns=3 test=stall test=stall,seed=2 \
+	test=resets test=resets,seed=2 test=handshake test=headers test=slots test=directed
 
 TB_PACKAGE := rtl/srr_pkg.sv
 TB_RTL := $(filter-out $(TB_PACKAGE),$(wildcard rtl/*.sv))
@@ -20,7 +20,7 @@ TB_SOURCES := $(TB_RTL) $(TB_MODELS) tb/srr_tb.sv
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	--x-assign unique --x-initial unique --top-module srr_tb -o srr_tb
 
-.PHONY: bench-vectors bench-run bench-lanes3 bench-lanes5 bench-lanes bench-icarus
+.PHONY: bench-vectors bench-run bench-lanes3 bench-lanes4 bench-lanes5 bench-lanes bench-icarus
 
 bench-vectors:
 	$(TB_PYTHON) tb/gen_vectors.py
@@ -31,12 +31,12 @@ $(TB_BUILD)/lanes%/srr_pkg.sv: $(TB_PACKAGE)
 	sed -E 's/(localparam int LANES = )[0-9]+;/\1$*;/' $< > $@
 	grep -q 'localparam int LANES = $*;' $@
 
-$(TB_BUILD)/lanes4/srr_tb: $(TB_PACKAGE) $(TB_SOURCES)
+$(TB_BUILD)/built/srr_tb: $(TB_PACKAGE) $(TB_SOURCES)
 	mkdir -p $(@D)
 	$(TB_VERILATOR) $(TB_VERILATOR_FLAGS) -Mdir $(@D) $(TB_PACKAGE) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
 		|| { tail -n 30 $(@D)/build.log; exit 1; }
 
-$(TB_BUILD)/lanes3/srr_tb $(TB_BUILD)/lanes5/srr_tb: $(TB_BUILD)/lanes%/srr_tb: $(TB_BUILD)/lanes%/srr_pkg.sv $(TB_SOURCES)
+$(TB_BUILD)/lanes3/srr_tb $(TB_BUILD)/lanes4/srr_tb $(TB_BUILD)/lanes5/srr_tb: $(TB_BUILD)/lanes%/srr_tb: $(TB_BUILD)/lanes%/srr_pkg.sv $(TB_SOURCES)
 	$(TB_VERILATOR) $(TB_VERILATOR_FLAGS) -Mdir $(@D) $< $(TB_SOURCES) > $(@D)/build.log 2>&1 \
 		|| { tail -n 30 $(@D)/build.log; exit 1; }
 
@@ -44,34 +44,37 @@ $(TB_BUILD)/lanes3/srr_tb $(TB_BUILD)/lanes5/srr_tb: $(TB_BUILD)/lanes%/srr_tb: 
 define tb_run_all
 	@failed=0; \
 	for run in $(TB_RUNS); do \
-		log=$(TB_BUILD)/lanes$(1)/$$(echo $$run | tr '=,' '__').log; \
+		log=$(TB_BUILD)/$(1)/$$(echo $$run | tr '=,' '__').log; \
 		args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
-		timeout 120 $(TB_BUILD)/lanes$(1)/srr_tb $$args +verilator+rand+reset+2 +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		timeout 120 $(TB_BUILD)/$(1)/srr_tb $$args +verilator+rand+reset+2 +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 		status=$$?; \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
-			echo "lanes $(1) $$run: FAIL ($$log)"; \
+			echo "$(1) $$run: FAIL ($$log)"; \
 			grep -m 5 -E 'BENCH FAIL|%Error|Assertion' $$log; \
 			failed=1; \
 		else \
-			echo "lanes $(1) $$run: pass $$(grep -h FIGURE $$log | tr '\n' ' ')"; \
+			echo "$(1) $$run: pass $$(grep -h FIGURE $$log | tr '\n' ' ')"; \
 		fi; \
 	done; \
 	test $$failed -eq 0
 endef
 
-bench-run: $(TB_BUILD)/lanes4/srr_tb
-	$(call tb_run_all,4)
+bench-run: $(TB_BUILD)/built/srr_tb
+	$(call tb_run_all,built)
 
 bench-lanes3: $(TB_BUILD)/lanes3/srr_tb
-	$(call tb_run_all,3)
+	$(call tb_run_all,lanes3)
+
+bench-lanes4: $(TB_BUILD)/lanes4/srr_tb
+	$(call tb_run_all,lanes4)
 
 bench-lanes5: $(TB_BUILD)/lanes5/srr_tb
-	$(call tb_run_all,5)
+	$(call tb_run_all,lanes5)
 
-bench-lanes: bench-lanes3 bench-lanes5
+bench-lanes: bench-lanes3 bench-lanes4 bench-lanes5
 
-# Icarus compile of the bench and RTL at 4 lanes
+# Icarus compile of the bench and RTL at the lanes as built
 bench-icarus: $(TB_PACKAGE) $(TB_SOURCES)
 	mkdir -p $(TB_BUILD)/icarus
 	$(TB_IVERILOG) -g2012 -s srr_tb -o $(TB_BUILD)/icarus/srr_tb.vvp $(TB_PACKAGE) $(TB_SOURCES)
