@@ -3,6 +3,7 @@
   "files": [
     "rtl/srr_pkg.sv",
     "rtl/srr_clock_gate.sv",
+    "rtl/srr_stall_gate.sv",
     "rtl/srr_sync.sv",
     "rtl/srr_reset_sync.sv",
     "rtl/srr_sram_2048x39.sv",

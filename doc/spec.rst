@@ -503,6 +503,8 @@ Crossings
    events closer together than a pclk period merge into one and none is lost.
    A destination reports no event while either reset is active and for three
    of its own cycles after.
+   The crossings assume no ratio between the two clock frequencies. The
+   testbench also runs with clk_core at 3 ns.
 
 Core reset alone
    Within three clk_core cycles of core_rst_n falling, cw_tready, chan_tready
@@ -555,7 +557,7 @@ Units
      - write from chan_*, H reads in RB order, hold stage
    * - ``srr_seq``
      - symbol walk, user descriptors, X and H windows, beat forming
-   * - ``srr_lane``
+   * - ``srr_lane``, ``srr_lane_tree``, ``srr_lane_saturate``
      - complex product, rounding, saturated difference
    * - ``srr_grid_in``
      - port register, skid buffer, grid_tready
@@ -565,6 +567,8 @@ Units
      - APB slave, registers, pclk side of the crossings
    * - ``srr_core_regs``
      - core side of the crossings: enable, events, twiddle handshake
+   * - ``srr_stall_gate``
+     - one replica of the stall register with its group's clock gate
    * - ``srr_sram_2048x39``, ``srr_sram_256x256``, ``srr_clock_gate``,
        ``srr_sync``, ``srr_reset_sync``
      - the only modules that name kit cells or macros
@@ -601,14 +605,15 @@ the stall register is high.
      - symbol_start, symbol_slot_first
      - pulse when the sequencer starts a symbol
    * - channel store, sequencer
-     - h_valid, h_pop, h_word
-     - hold stage output, 273 words per symbol in RB order
+     - h_valid_even, h_valid_odd, h_even, h_odd, h_pop
+     - hold stage, one entry for each bank, which is also the sequencer's
+       two-RB window, 273 words per symbol in RB order
    * - grid input, sequencer
      - y_valid, y_pop, y_data, y_last
      - grid beats
    * - sequencer, lanes
-     - beat_valid, beat_last, per lane active, x, g, h, y
-     - one formed beat
+     - beat_valid, beat_last, per lane x, g, h, y
+     - one formed beat. Lanes past the symbol's last RE get X = 0 and Y = 0
    * - lanes, echo output
      - echo_valid, echo_last, echo_data
      - result beat

@@ -48,25 +48,17 @@ module srr_seq (
   // with beats aligned to RBs every lane of a beat reads the same H word
   localparam bit RB_ALIGNED = (12 * PORTS) % LANES == 0;
 
-  // stall register replica
-  (* keep *) logic stall_n;
-  logic            gate_enable;
-  logic            gated_clk;
+  // stall register replica and the group's clock gate
+  logic stall_n;
+  logic gated_clk;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      stall_n <= 1'b0;
-    else
-      stall_n <= echo_tready;
-  end
-
-  assign gate_enable = stall_n | reset;
-
-  srr_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (gate_enable),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk)
+  srr_stall_gate u_stall (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .echo_tready (echo_tready),
+    .stall_n     (stall_n),
+    .gated_clk   (gated_clk)
   );
 
   // state

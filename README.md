@@ -33,6 +33,34 @@ run are the next work. Figures below name the run that made them (records in
 The cell count is about 20% over the plan at the smallest accepted lane count;
 `runs/sizing.rst` gives the derivation.
 
+## Open items
+
+- Clock tree, hold repair, routing, GDS, the hand-off views and the full
+  `signoff run` have not been made, so every check after placement is open.
+- The cell count is about 20% over the plan (`runs/sizing.rst`).
+- The setup margin at placement comes from a repair step (302 VT swaps). The
+  synthesized adders of the twiddle multiply and butterfly remain MAJ ripple
+  chains (`runs/placement.rst`).
+- `srr_dft_sched`, `srr_dft_twmul`, `srr_dft_unload` and `srr_lane_tree` use
+  variable indices that Icarus 13 rejects, which the four-state reset
+  simulation will need.
+- Mutants that survive the bench (seeds 1 to 3), none of them observable at the
+  ports with the specification's inputs: the twiddle directory request state
+  (bit 3 of its reset value), which only moves a pass start by up to four
+  cycles with the same data; psel in the APB access end, which matters only
+  when a master drops psel in mid-transfer; the withdrawn-request flag, which
+  matters only for a core reset shorter than the minimum; two butterfly digit
+  controls that select the same rows; the echo valid register's reset, masked
+  by the reset itself; an output count bit that matters only for odd sizes,
+  while N is always even; and a read count bit that only adds reads that
+  nothing uses.
+- The bench reaches the case of a stall in the cycle after a user's last
+  unload read (R4) only statistically, through random, pulsed and burst
+  echo_tready.
+- One hold-stage select stands between the working buffers' read data and the
+  first register, against the plan's rule of no logic after an SRAM output. A
+  register first would cut the unload rate below what five lanes need.
+
 ## Layout of the repository
 
 | folder | content |
