@@ -6,8 +6,9 @@ edge. The five 2048x39 macros stand upright in a row in face-to-face pairs, the
 two 256x256 channel banks face each other in the north-east, and the logic fills
 the band below the row and the region below the banks. The floorplan, pins,
 power grid and scan insertion are written in ``flow/`` as scripts that find
-every object by query. Sizes below are those of a placed run of the complete
-RTL at three lanes.
+every object by query. Sizes below are those of run P2 (see the run records),
+the complete RTL at three lanes. Run P3, on the final RTL, has a die of
+270.675 x 216.540 um at 54.2%.
 
 Outline
 -------

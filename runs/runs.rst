@@ -59,7 +59,20 @@ then.
      - 8,070
      - 56,520
 
+   * - P4
+     - 3
+     - clock tree, stock tree settings
+     - −330.4
+     - −22,808
+     - not met (767 buffers added)
+     -
+     -
+     - 58,676
+     -
+     -
+     - 56,520
+
 Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
-runs are in sizing.rst (P1, P2) and placement.rst (P3). The placement
+runs are in sizing.rst (P1, P2), placement.rst (P3) and clock_tree.rst (P4). The placement
 picture of P3 is placed.png.
