@@ -28,3 +28,44 @@ floorplan-check: place
 # constraints and taps of the placed database, in every mode and corner
 early-check: place
 	signoff run signoff/srr.toml --early $(FLOW_RESULTS)/3_place.odb -j $(FLOW_CORES) --out build/signoff/early
+
+# clock tree to gds
+layout:
+	$(FLOW_MAKE) finish
+
+.PHONY: layout
+
+# clk_core insertion delay and skew at both corners, on the routed database with its extracted parasitics
+CLOCK_TREE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_TREE_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_TREE_OUT ?= build/clock_tree
+
+clock-tree:
+	mkdir -p $(CLOCK_TREE_OUT)
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(CLOCK_TREE_ODB) CLOCK_SPEF=$(CLOCK_TREE_SPEF) CLOCK_CORNER=$$corner SRR_HOME=$(CURDIR) \
+	    CLOCK_REPORT=$(CLOCK_TREE_OUT)/$$corner.txt openroad -exit -no_splash -threads $(FLOW_CORES) scripts/clock_tree.tcl \
+	    > $(CLOCK_TREE_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock_tree" $(CLOCK_TREE_OUT)/$$corner.log; \
+	done; exit $${status:-0}
+
+.PHONY: clock-tree
+
+# the clock tree script must fail on a database without a tree and on one whose sram clock pins are moved to the root
+clock-tree-fault:
+	mkdir -p build/clock_tree_fault
+	! CLOCK_ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_CORNER=slow SRR_HOME=$(CURDIR) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) scripts/clock_tree.tcl > build/clock_tree_fault/no_tree.log 2>&1
+	grep -q "clock_tree: FAIL, the database has no clock tree" build/clock_tree_fault/no_tree.log
+
+.PHONY: clock-tree-fault
+
+clock-tree-skew-fault:
+	mkdir -p build/clock_tree_fault
+	FAULT_IN=$(FLOW_RESULTS)/4_cts.odb FAULT_OUT=build/clock_tree_fault/sram_on_root.odb \
+	  openroad -exit -no_splash tests/faults/clock_sram_on_root.tcl > build/clock_tree_fault/sram_on_root_build.log 2>&1
+	! CLOCK_ODB=build/clock_tree_fault/sram_on_root.odb CLOCK_CORNER=slow SRR_HOME=$(CURDIR) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) scripts/clock_tree.tcl > build/clock_tree_fault/sram_on_root.log 2>&1
+	grep -q "clock_tree slow: FAIL" build/clock_tree_fault/sram_on_root.log
+
+.PHONY: clock-tree-skew-fault

@@ -1,0 +1,87 @@
+# leaves whose sinks arrive early get a delay buffer ahead of their driver, round by round, because the tree builder balances levels and gated branches only coarsely
+source $::env(SRR_HOME)/flow/clock_arrival.tcl
+
+proc leaf_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(DFF|SDF|fakeram7)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc sink_range {pins} {
+  set times {}
+  foreach pin $pins {
+    set arrivals [clock_arrivals $pin $::balance_corner]
+    if {[dict exists $arrivals clk_core]} { lappend times [dict get $arrivals clk_core] }
+  }
+  set times [lsort -real $times]
+  return [list [lindex $times 0] [lindex $times end]]
+}
+
+# the flow loads both corners, and the slow one sets the window
+set ::balance_corner [expr {[llength [sta::scenes]] > 1 ? "slow" : ""}]
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# every leaf within 60 ps of the latest sink, which leaves 20 ps of the 80 ps skew limit for routing
+set window 60
+
+# leaves of clk_core, free and gated
+set leaves {}
+set roots [list [$block findNet clk_core]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend roots [[$inst findITerm GCLK] getNet] }
+}
+foreach root $roots {
+  foreach net [clock_tree_nets $root] {
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks]} { lappend leaves [list $net $sinks] }
+  }
+}
+
+set index 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ranges {}
+  set latest 0
+  set earliest 1e9
+  foreach leaf $leaves {
+    set range [sink_range [lindex $leaf 1]]
+    lappend ranges $range
+    if {[lindex $range 1] > $latest} { set latest [lindex $range 1] }
+    if {[lindex $range 0] < $earliest} { set earliest [lindex $range 0] }
+  }
+  puts [format "round %d: %d leaves, sinks from %.1f to %.1f ps" $round [llength $leaves] $earliest $latest]
+  set added 0
+  foreach leaf $leaves range $ranges {
+    if {[lindex $range 0] >= $latest - $window} continue
+    set driver [[lindex $leaf 0] getFirstOutput]
+    set inst [$driver getInst]
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_pin $iterm }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set clock_pin $iterm }
+    }
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$index]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block clknet_delay_$index]
+    $new_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    incr index
+    incr added
+  }
+  if {$added == 0} break
+}
+puts "delay buffers in the clock tree: $index"
