@@ -177,7 +177,7 @@ Clocking and constraints
 
 clk_core enters at the centre of the south edge and pclk at the west end of
 the APB group. The tree over clk_core, its clock gates and the seven macro
-clock pins is built by the clock tree stage. The constraints are arranged by
+clock pins is built by the clock tree stage described below. The constraints are arranged by
 mode:
 
 .. list-table::
@@ -207,6 +207,40 @@ the registers. Crossings between clk_core and pclk keep a bound of one core
 period with no hold check in the functional mode. The flow leaves scan_en free
 because the scan flops' timing checks on SI depend on SE, so with scan_en held
 at 0 the shift paths would receive no hold repair.
+
+Clock tree
+----------
+
+The tree builder runs over the whole of clk_core, the nine clock gates and
+their branches included (``flow/cts_pre.tcl``, ``CTS_ARGS`` in
+``flow/config.mk``). Clock nets are estimated with the resistance of M5
+(19 ohm/um) in place of the platform's 51 ohm/um, and the upper half of the
+levels is routed with the builder's non-default rule. Buffers are BUFx16f in
+SLVT with a BUFx24 root, and sinks are clustered by 30 within 60 um. LVT
+buffers and the default clusters gave about 400 ps of insertion at SS on the
+placed design, over the 350 ps limit, and the SLVT tree gives about 330 ps.
+The roughly 600 clock buffers count toward the SLVT share.
+
+The seven macro clock pins are taken off the net before the tree is built,
+because the builder would otherwise give them a macro tree of their own that
+is balanced only coarsely against the flops. Once the tree exists, each pin
+gets a buffer of its own just outside the macro edge, fed from the net one
+level above the register leaf nearest the pin (``flow/cts_sram.tcl``). The
+extra stage and the long wire to the pin together come close to a leaf's own
+delay.
+
+The builder balances levels and gated branches only to within about 80 ps at
+SS. ``flow/cts_balance.tcl`` then measures every leaf at the slow corner and
+puts a delay buffer (BUFx4, LVT) ahead of the driver of each leaf whose first
+sink lies more than 60 ps before the latest sink, in up to four rounds. The
+remaining 20 ps of the 80 ps skew limit are left for routing. After the tree
+the constraints are read again with propagated clocks, so that the port delays
+follow the measured mean arrival, and setup and hold are repaired at both
+corners together.
+
+Insertion delay and skew are measured by ``scripts/clock_tree.tcl`` over every
+flop and macro clock pin of clk_core, one corner a session (``make
+clock-tree``).
 
 Power grid
 ----------

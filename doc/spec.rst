@@ -435,9 +435,11 @@ Stall
 -----
 
 echo_tready is sampled by one register stage at the port (the stall register,
-replicated near the logic that it serves, every copy sampling the pin in the
-same cycle). While the register is low, the next edge holds every lane register,
-the Y transport, the DFT unload read address and its read pipeline, the channel
+written once for each group that it serves, every copy sampling the pin in the
+same cycle). Flat synthesis merges the copies into one register, and the flow
+buffers its output to the nine clock gates and the other logic that reads it.
+While the register is low, the next edge holds every lane register, the Y
+transport, the DFT unload read address and its read pipeline, the channel
 store read address and H pipeline, and the sequencer. The register acts through
 clock gates (``srr_clock_gate``), one per register group, whose enables are also
 forced on while the core reset is active, so that synchronous resets take effect
@@ -524,7 +526,7 @@ APB reset alone
 
 Minimum lengths
    core_rst_n and presetn must each stay low for at least five pclk cycles
-   (50 ns, 56 clk_core cycles). This lets the other domain's synchronizer see
+   (50 ns, 55 clk_core cycles). This lets the other domain's synchronizer see
    the reset for at least three of its cycles and clears every pipeline,
    which needs one edge after the two synchronizer edges.
 

@@ -69,3 +69,21 @@ clock-tree-skew-fault:
 	grep -q "clock_tree slow: FAIL" build/clock_tree_fault/sram_on_root.log
 
 .PHONY: clock-tree-skew-fault
+
+# last fixes on the routed database, as a flow variant of its own whose final report and gds the flow writes
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/srr/eco
+FLOW_MAKE_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/srr/eco $(FLOW_WORK)/reports/asap7/srr/eco $(FLOW_WORK)/objects/asap7/srr/eco
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE_ECO) do-6_report do-gds
+
+.PHONY: eco

@@ -1,10 +1,14 @@
 include = "signoff/srr.limits.toml"
 design = "design.json"
 
+# the flow's work folder, which make sets to build/flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/srr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/srr/base/6_final.odb"
-gds = "build/flow/results/asap7/srr/base/6_final.gds"
+synth = "$flow/results/asap7/srr/base/1_2_yosys.v"
+odb = "$flow/results/asap7/srr/eco/6_final.odb"
+gds = "$flow/results/asap7/srr/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +29,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# registers that synthesis removes
+[[retimed]]
+registers = ["gen_lane[0].u_lane.sum_i[0]", "gen_lane[0].u_lane.sum_i[1]", "gen_lane[0].u_lane.sum_q[0]", "gen_lane[0].u_lane.sum_q[1]", "gen_lane[1].u_lane.sum_i[0]", "gen_lane[1].u_lane.sum_i[1]", "gen_lane[1].u_lane.sum_q[0]", "gen_lane[1].u_lane.sum_q[1]", "gen_lane[2].u_lane.sum_i[0]", "gen_lane[2].u_lane.sum_i[1]", "gen_lane[2].u_lane.sum_q[0]", "gen_lane[2].u_lane.sum_q[1]", "u_dft.u_bfly.g_part[0].u_last.g_level[0].g_group[0].a[0]", "u_dft.u_bfly.g_part[1].u_last.g_level[0].g_group[0].a[0]", "u_dft.u_bfly.product[187]", "u_dft.u_bfly.product[188]", "u_dft.u_bfly.product[189]", "u_dft.u_bfly.product[265]", "u_dft.u_bfly.product[491]", "u_dft.u_bfly.product[492]", "u_dft.u_bfly.product[493]", "u_dft.u_bfly.product[569]", "u_dft.u_load.last_address[0]", "u_dft.u_load.last_address[1]", "u_dft.u_twmul.partial_i[0]", "u_dft.u_twmul.partial_i[1]", "u_dft.u_twmul.partial_q[0]", "u_dft.u_twmul.partial_q[1]"]
+reason = "flat synthesis removes these registers, which have no partner in the netlist, so what they feed rests on the random runs of the rtl check"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
 
 [[allow]]
 what = "latch"
@@ -53,3 +67,63 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# crossings between clk_core and pclk, and the reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous to clk_core and is sampled only by the first stage of srr_reset_sync, so that both its assertion and its release reach the core two clk_core edges later"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1"]
+modes = ["func"]
+reason = "the APB reset pin is asynchronous to pclk and is sampled only by the first stage of srr_reset_sync, so that both its assertion and its release reach the register file two pclk edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the pins drive the synchronous resets directly. The tester holds them steady through shift, and the shift constraints time them as ordinary inputs of their clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_apb_reset.stage2"]
+reason = "each domain's synchronized reset is a level that is taken into the other domain by srr_sync. The core reset seen in pclk sets STATUS.CORE_RESET, answers table accesses with PSLVERR and blocks events. The APB reset seen in clk_core keeps the core from starting or acknowledging a table access and clears pending events"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_enable"]
+reason = "CTRL.ENABLE is a register level taken into clk_core by srr_sync. The mapper reads it only when it starts a header, so a change takes effect between users"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.tw_request", "u_core_regs.tw_acknowledge"]
+reason = "request and acknowledge of the four-phase twiddle handshake. Each is a level taken in by srr_sync and held until the other side's answer has been seen, unless a reset ends the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.event_toggle", "u_apb.event_ack_toggle"]
+reason = "one toggle per event (HDR_ERR, CW_LEN_ERR, CHAN_LEN_ERR, GRID_LEN_ERR) and its acknowledge toggle. The core sends the next toggle of an event only after the previous one has been acknowledged, so each bit changes at most once per round trip"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.tw_write", "u_apb.tw_address", "u_apb.tw_wdata"]
+to = ["u_core_regs.access_write", "u_core_regs.access_address", "u_core_regs.access_wdata"]
+reason = "direction, address and write data of a table access, loaded into pclk registers at the edge at which the request rises and held until the next access. The core loads them only when it starts the access on the synchronized request, at least two clk_core edges after they settled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.tw_rdata"]
+to = ["u_apb.prdata", "u_apb.rdata_high"]
+reason = "read data of a table access, loaded in clk_core at the edge at which the acknowledge rises and held until the next read. The register file takes it only when the synchronized acknowledge is seen"
+
+# feed points at the parent's supply bumps, one per rail every 50 um in x and y with VSS offset by 25 um in both, each on the nearest M9 strap of its rail.
+# generated by scripts/power_sources.tcl (make power-sources) from the routed database, and again whenever the outline moves
+[power]
+mode = "func"
+sources.VDD = [["M9", 28.360, 25.000], ["M9", 71.560, 25.000], ["M9", 125.560, 25.000], ["M9", 179.560, 25.000], ["M9", 222.760, 25.000], ["M9", 28.360, 75.000], ["M9", 71.560, 75.000], ["M9", 125.560, 75.000], ["M9", 179.560, 75.000], ["M9", 222.760, 75.000], ["M9", 28.360, 125.000], ["M9", 71.560, 125.000], ["M9", 125.560, 125.000], ["M9", 179.560, 125.000], ["M9", 222.760, 125.000], ["M9", 28.360, 175.000], ["M9", 71.560, 175.000], ["M9", 125.560, 175.000], ["M9", 179.560, 175.000], ["M9", 222.760, 175.000]]
+sources.VSS = [["M9", 47.360, 50.000], ["M9", 101.360, 50.000], ["M9", 155.360, 50.000], ["M9", 198.560, 50.000], ["M9", 252.560, 50.000], ["M9", 47.360, 100.000], ["M9", 101.360, 100.000], ["M9", 155.360, 100.000], ["M9", 198.560, 100.000], ["M9", 252.560, 100.000], ["M9", 47.360, 150.000], ["M9", 101.360, 150.000], ["M9", 155.360, 150.000], ["M9", 198.560, 150.000], ["M9", 252.560, 150.000], ["M9", 47.360, 200.000], ["M9", 101.360, 200.000], ["M9", 155.360, 200.000], ["M9", 198.560, 200.000], ["M9", 252.560, 200.000]]

@@ -1,0 +1,251 @@
+Integration notes
+=================
+
+``srr`` is handed to chip integration as a hardened rectangular block with its
+own power grid up to M9. The parent places it, connects its supplies to the M9
+straps from above, routes to its pins on the four edges and times it through
+its Liberty views. Function and registers are given in the specification and
+interface chapters.
+
+Views
+-----
+
+``make views`` writes every view from the routed database into
+``build/views/``. Each view comes from a session of its own, and each Liberty
+view from a session in which only the Liberty files of its corner are loaded,
+because with both corners loaded the fast view receives the slow corner's
+clock-to-output delays. The timing views are written in the functional mode
+from ``srr_func.sdc`` with ``set_driving_cell`` taken out, since
+``write_timing_model`` would otherwise count the driver of the clock port into
+every arc. Parasitics are extracted from the routed wires with the kit's RC
+rules (one set for every corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - make target
+   * - ``srr.gds``
+     - layout, a copy of the flow's final GDS
+     - ``views-gds``
+   * - ``srr.lef``
+     - abstract with pins and obstructions (``write_abstract_lef``)
+     - ``views-lef``
+   * - ``srr_ss.lib``
+     - timing model at SS, 0.63 V, 100 C (``write_timing_model``)
+     - ``views-liberty``
+   * - ``srr_ff.lib``
+     - timing model at FF, 0.77 V, 0 C
+     - ``views-liberty``
+   * - ``srr.v``
+     - netlist without fill, decap and tap cells
+     - ``views-netlist``
+   * - ``srr.spef``
+     - extracted parasitics
+     - ``views-spef``
+   * - ``srr_func.sdc``, ``srr_shift.sdc``
+     - constraints of the functional and scan shift modes
+     - ``views-sdc``
+
+The SRAM macros have typical views only, so every figure of the Liberty views
+that passes through a macro is an estimate. The two SDC files give the block's
+own constraints. They read the mean clock arrival at the block's registers
+through ``/opt/signoff/sdc.tcl``, which the parent does not need, because it
+times the block through the Liberty views.
+
+Outline and pins
+----------------
+
+The die is a rectangle 1.25 times as wide as it is tall, sized for 54%
+utilization when the floorplan is made. It is 270.000 x 216.000 um as built,
+and the LEF view is the reference. The outline is fixed when the RTL is frozen.
+Signal pins are on M4 (west and east edges) and M5 (north and south edges),
+0.192 um deep, on the routing tracks. The floorplan chapter gives the segment
+and pitch of every group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - north
+     - cw_tdata, cw_tvalid, cw_tlast, cw_tready over the mapper channel, then
+       chan_tdata, chan_tvalid, chan_tlast, chan_tready over the channel banks
+   * - west
+     - grid_tdata, grid_tvalid, grid_tlast, grid_tready, beside the band below
+       the macro row
+   * - east
+     - echo_tdata, echo_tvalid, echo_tlast, echo_tready, below the channel banks
+   * - south
+     - pclk, presetn and the APB ports in the west half, clk_core and
+       core_rst_n at the centre, scan_en, test_mode, scan_in and scan_out east
+       of the centre
+
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry only the
+power grid. The LEF view obstructs every layer over the block, so the parent
+routes no signal across it.
+
+Power
+-----
+
+The supply pins VDD and VSS are the vertical M9 straps of the block's grid,
+1.6 um wide, spaced 1.0 um apart as a pair and repeated every 10.8 um over the
+core. Their centres lie at x = 4.16 + 10.8·k um for VSS and x = 6.76 + 10.8·k
+um for VDD (k = 0 to 24), and they run from y = 2.15 um to y = 213.85 um. The
+grid below them is described in the floorplan chapter.
+
+The parent must connect each rail to these straps at least once every 50 um
+in x and in y, with the VSS connections offset by 25 um in both directions
+from the VDD connections. The sites lie at x = 25 + 50·i um and
+y = 25 + 50·j um for VDD and at x = 50 + 50·i um and y = 50 + 50·j um for VSS,
+20 for each rail. Sign-off computes the block's static drop with one feed point
+at each site, on the strap of its rail nearest the site, and with the activity
+of the functional workload at the typical corner. ``make power-sources``
+writes these points into the sign-off configuration from the routed database.
+
+The limit below is the block's own, from these points to the cell rails. The
+drop of the parent's grid up to the points adds to it. A parent that connects
+more often than this lowers the block's drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - limit
+     - measured
+   * - static drop on VDD, functional workload
+     - 3%
+     - 2.39% (16.7 mV), estimate
+   * - static drop on VSS, functional workload
+     - 3%
+     - 2.03% (14.2 mV), estimate
+
+The figures were measured on the first routed database, at 71.7 mW. The SRAM
+power in them rests on the macros' typical Liberty and on the estimates of
+3 mW for each 2048x39 and 6 mW for each 256x256 macro, so they are estimates. The largest drop on VDD lies at the north edge above the last row of
+VDD sites, and on VSS near the south edge below the first row of VSS sites.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - insertion delay
+     - skew
+     - measured insertion delay
+     - measured skew
+   * - clk_core
+     - 904.2 ps (func), 10 ns (shift)
+     - at most 350 ps
+     - at most 80 ps
+     - not measured
+     - not measured
+   * - pclk
+     - 10 ns
+     -
+     -
+     - not measured
+     - not measured
+
+clk_core and pclk are asynchronous in the functional mode. Every path between
+them passes through a synchronizer or a register that is held during the
+crossing, and is bounded by one clk_core period with no hold check. In the
+shift mode the tester drives both clocks in phase at 100 MHz. The FFT front
+end and the sensing processor are balanced to the same clk_core tree, which is
+why its insertion delay is limited. The Liberty views give the insertion delay
+as the clock tree path of the clk_core pin, and the parent balances its own
+tree to it.
+
+Resets
+------
+
+core_rst_n and presetn are active low and may be asserted and released
+asynchronously. Each is sampled by a two-register synchronizer in its own
+clock, so that the block sees both edges synchronously, and each domain's
+synchronized reset is taken into the other domain. Each reset must stay low for
+at least five pclk cycles (50 ns, 56 clk_core cycles), long enough for the
+other domain's synchronizer to see it for three of its cycles. The block
+accepts no transfer on a port while the logic behind it is in reset. What each
+reset does alone is given in the specification.
+
+Test ports and modes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clocks
+     - use
+   * - func
+     - 0
+     - 0
+     - clk_core 904.2 ps, pclk 10 ns, asynchronous
+     - operation. scan_out is held low
+   * - shift
+     - 1
+     - 1
+     - both 10 ns, in phase
+     - shift through eight chains from scan_in[7:0] to scan_out[7:0]
+
+The chains are balanced to within one flop, and each chain inverts at every
+flop because the scan flop has only an inverted output. A chain that passes
+from clk_core to pclk has a lockup latch on the launching clock. test_mode
+bypasses the reset synchronizers, so in the shift mode the reset pins act
+directly and are timed as ordinary inputs. The clock gates' test enables are
+tied to scan_en. Only these two modes are constrained.
+
+Port timing
+-----------
+
+Budgets are the external delays of ``srr_func.sdc``. They are counted from the
+mean clock arrival at the block's registers, and the minimum delay is 0 on
+every port. Every input is assumed to be driven by a BUFx4_ASAP7_75t_L and
+every output to see a load of 4.0 fF. Every data input is registered at its port, and
+every output comes from a register, except echo_tvalid, which is the echo
+valid register gated by the stall register and the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - cw_tdata, cw_tvalid, cw_tlast, cw_tready
+     - clk_core
+     - 497 ps
+     - 497 ps
+   * - chan_tdata, chan_tvalid, chan_tlast, chan_tready
+     - clk_core
+     - 452 ps
+     - 452 ps
+   * - grid_tdata, grid_tvalid, grid_tlast, grid_tready
+     - clk_core
+     - 407 ps
+     - 407 ps
+   * - echo_tdata, echo_tvalid, echo_tlast, echo_tready
+     - clk_core
+     - 362 ps
+     - 362 ps
+   * - paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr, irq
+     - pclk
+     - 4.0 ns
+     - 4.0 ns
+   * - scan_in, scan_out (idle in the functional mode)
+     - clk_core
+     - 362 ps
+     - 362 ps
+   * - core_rst_n, presetn
+     - asynchronous
+     - at most 904.2 ps to the first synchronizer stage
+     -
+
+In the shift mode every other input and every output has a delay of 4.0 ns
+against its clock.
