@@ -41,13 +41,21 @@ proc add_buffer {net master name loads x y} {
   [$buffer findITerm Y] connect $output
 }
 
-# scan outputs leave through a buffer, as every other port does
+# scan outputs leave through a buffer, as every other port does, and the port keeps its net's name
 set index 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
   set net [$bterm getNet]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  add_buffer $net BUFx4_ASAP7_75t_L scan_out_buffer_$index [list $bterm] $x $y
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set inner [odb::dbNet_create $block scan_out_driver_$index]
+  $driver disconnect
+  $driver connect $inner
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
   incr index
 }
 
@@ -82,10 +90,10 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 puts "functional mode before repair"
-report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin 10 -verbose
-repair_timing -setup -verbose
+
+# no setup repair here, because the reset pins' path would be sped up past its shift-mode hold, and functional setup is met before the stage
 
 # only new and resized cells move
 set changed {}
