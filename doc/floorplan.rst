@@ -339,3 +339,14 @@ scan_in to scan_out that hold every scan flop and differ by at most one flop,
 and an SLVT share of at most 25%. ``flow/place_check.tcl`` checks that the
 placement is legal, that every macro is fixed inside the core and that every
 supply pin is on a grid that passes ``check_power_grid``.
+
+Given the routed database, the script also checks the SLVT share of the routed
+cells (fill, decap and taps not counted), the routed die and core against the
+floorplan's, a routed utilization between the starting figure less two points
+and the placement density, and the chains again through the hold buffers.
+Routing layers, opens and shorts of the routed block are left to sign-off. A
+chain changes clock only through a lockup latch on the launching clock, a
+gated clock counting as its source, and no synchronizer's first stage is
+scanned or lies in a chain. ``make check-faults`` damages copies of the
+databases, one fault each, and passes only when each copy fails exactly the
+checks that its fault names.

@@ -121,9 +121,10 @@ more often than this lowers the block's drop.
      - 3%
      - 2.03% (14.2 mV), estimate
 
-The figures were measured on the first routed database, at 71.7 mW. The SRAM
+The figures were measured by sign-off on run P5, at 71.7 mW. The SRAM
 power in them rests on the macros' typical Liberty and on the estimates of
-3 mW for each 2048x39 and 6 mW for each 256x256 macro, so they are estimates. The largest drop on VDD lies at the north edge above the last row of
+3 mW for each 2048x39 and 6 mW for each 256x256 macro, so they are
+estimates. The largest drop on VDD lies at the north edge above the last row of
 VDD sites, and on VSS near the south edge below the first row of VSS sites.
 
 Clocks

@@ -35,6 +35,29 @@ The bad inputs were made in scratch copies under ``build/`` and are not kept.
        decode open to another slave's transfer, request not cleared by the
        APB reset)
      - BENCH FAIL or a watchdog at the expected place in each case
+   * - ``scripts/check_floorplan.tcl``, all checks
+     - 22 damaged copies of the floorplan, placed and routed databases of run
+       P5 (``make check-faults``, scripts in ``tests/faults/``)
+     - each copy fails exactly the checks that its fault names, and the
+       untouched databases pass (3 min 47 s)
+   * - ``scripts/sim_reset.py``
+     - the grid_tready register's D input left open, the echo port's clock
+       gate enable tied low, echo_tvalid driven by a tie-high cell
+     - grid_tready unknown after reset, echo_tvalid unknown just after
+       echo_tready rises, echo_tvalid high in reset
+   * - ``scripts/sim_scan.py``
+     - SI of a flop in chain 3 cut, SE of a flop in chain 5 tied low, a flop
+       of chain 6 bypassed (``make sim-faults``, cases in ``tests/cases/``)
+     - scan_out[3] never known, scan_out[5] unknown, chain 6 measured 777
+       flops long
+   * - ``scripts/clock_tree.tcl``
+     - the placed database without a tree (``make clock-tree-fault``), and a
+       copy of the tree with one macro clock pin moved to the root
+       (``make clock-tree-skew-fault``)
+     - no clock tree, and an insertion delay of 455.3 ps at SS, since the macro pin loads the root net and delays every sink
+   * - ``scripts/power_sources.tcl``
+     - the synthesized database, and a configuration without its VSS line
+     - no net VDD, and a refusal to write, each with exit 1
    * - ``scripts/ci.sh``
      - a failing step
      - the tally counts it, names it and exits 1

@@ -72,7 +72,24 @@ then.
      -
      - 56,520
 
+   * - P5
+     - 3
+     - GDS, full sign-off run, before the ECO stage
+     - +4.4 (routed, SS)
+     - 0
+     - −96.5 in shift mode, −8.8 at FF
+     - 0
+     - 0
+     - 58,492
+     - 65,811 with the tree and repair
+     - 8,527
+     - 56,239
+
+From P5 on, slack is sign-off's, with extracted parasitics and propagated
+clocks, and overflow and DRC are the global router's and the kit's deck.
 Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
-runs are in sizing.rst (P1, P2), placement.rst (P3) and clock_tree.rst (P4). The placement
-picture of P3 is placed.png.
+runs are in sizing.rst (P1, P2), placement.rst (P3), clock_tree.rst (P4 and
+the tree of P5) and signoff.rst (P5 and the make signoff run). The placement
+picture of P3 is placed.png, and routed.png is the final placement of P5 from
+the flow's final report.

@@ -8,42 +8,56 @@ block is the bistatic echo for the sensing processor. It is hardened as one
 flat ASAP7 block, `srr`, at 1,105.92 MHz with seven SRAM macros and three
 removal lanes.
 
-<img src="runs/placed.png" alt="srr after placement, run P3" width="420">
+<img src="runs/routed.png" alt="srr after routing, run P5" width="420">
 
-The block is **not signed off**. The design has been specified, modelled,
-written, tested and placed; the clock tree, routing, GDS and the full sign-off
-run are the next work. Figures below name the run that made them (records in
-`runs/`, bench runs by their plusargs).
+The block is **not signed off yet**. It has been routed to GDS and taken
+through the full `signoff run` in both modes at SS, TT and FF. The misses that
+run found are fixed by the ECO stage, and the run of `make signoff` that
+checks the fixed block is recorded in `runs/signoff.rst`. Figures below name
+the run that made them (records in `runs/`, bench runs by their plusargs).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | WNS ≥ 0 at 904.2 ps | −3.9 ps, TNS −17.9 ps, placement parasitics, ideal clock | P3 |
-| hold at SS and FF | ≥ 0 | not measured (no clock tree yet) | |
+| clk_core setup, func, SS / TT / FF | WNS ≥ 0 at 904.2 ps | +4.4 / +144.6 / +200.5 ps | P5 |
+| hold, func, SS / TT / FF | ≥ 0 | +5.8 / +3.7 / −8.8 ps before the ECO stage | P5 |
+| hold, shift, SS / TT / FF | ≥ 0 | −96.5 / −79.7 / −79.2 ps before the ECO stage | P5 |
 | full-band symbol, eight ports | ≤ 29,520 + 25,920/LANES = 38,160 and ≤ 39,456 cycles | 34,970 cycles | `test=workload` |
-| clk_core insertion delay and skew | ≤ 350 ps, ≤ 80 ps | not measured | |
-| SLVT share | ≤ 25% of cells | 0.4% (203 of 57,663), before the tree | P3 |
-| starting utilization | 54% | 54.2% | P3 |
-| outline | width 1.25 × height | 270.675 × 216.540 um (1.2500) | P3 |
-| cells | about 52,000 | 58,676 synthesized, 57,663 placed | P3 |
-| scan | eight chains | 8 × 778 flops, one lockup latch | P3 |
-| signal layers | M1 to M7, M8 and M9 power only | flow settings and grid checked | P3 |
-| static IR drop | ≤ 3% per rail | not measured | |
-| DRC and LVS | clean | not run | |
+| clk_core insertion delay and skew, every flop and macro pin | ≤ 350 ps, ≤ 80 ps | SS 304.2 and 68.7 ps, FF 230.5 and 63.1 ps | R1 |
+| SLVT share | ≤ 25% of cells | 1.9% (1,233 of 65,811) | P5 |
+| starting utilization | 54% | 54.4% at floorplan, 55.6% routed | P5 |
+| outline | width 1.25 × height | 270.0 × 216.0 um (58,320 um2) | P5 |
+| cells | about 52,000 | 58,492 synthesized, 65,811 placed with tree and repair | P5 |
+| scan | eight chains | 8 × 778 flops, one lockup latch | P5 |
+| signal layers | M1 to M7, M8 and M9 power only | sign-off routing check passes | P5 |
+| static IR drop, 20 feed points a rail | ≤ 3% per rail | VDD 2.39%, VSS 2.03% at 71.7 mW | P5 |
+| DRC and LVS | clean | 0 markers, LVS pass | P5 |
+| lines, branches, mutants | 90%, 90%, 85% and 70% | 99.4%, 99.2%, 96.7% and 95.0% | P5 |
 
 The cell count is about 20% over the plan at the smallest accepted lane count;
 `runs/sizing.rst` gives the derivation.
 
 ## Open items
 
-- Clock tree, hold repair, routing, GDS, the hand-off views and the full
-  `signoff run` have not been made, so every check after placement is open.
+- Every check that failed in the run of `make signoff` stands in
+  `signoff/pending` with its figure. Sign-off's `record` check needs a
+  `runs/signoff.csv` written by a run with `--record`.
 - The cell count is about 20% over the plan (`runs/sizing.rst`).
-- The setup margin at placement comes from a repair step (302 VT swaps). The
-  synthesized adders of the twiddle multiply and butterfly remain MAJ ripple
-  chains (`runs/placement.rst`).
-- `srr_dft_sched`, `srr_dft_twmul`, `srr_dft_unload` and `srr_lane_tree` use
-  variable indices that Icarus 13 rejects, which the four-state reset
-  simulation will need.
+- Flat synthesis merges the stall register's copies into one register, so the
+  replicated stall register of the plan is not in the netlist. The buffered
+  single register meets timing.
+- The setup margin comes from repair (VT swaps and sizing). The synthesized
+  adders of the twiddle multiply and butterfly remain MAJ ripple chains
+  (`runs/placement.rst`).
+- The four-state reset simulation runs on netlists with the kit's cell models,
+  not on the RTL, because Icarus 13 rejects the variable indices of
+  `srr_dft_sched`, `srr_dft_twmul`, `srr_dft_unload` and `srr_lane_tree`. It
+  releases both resets together, with one phase between the clocks and no
+  traffic, so prdata and echo_tdata are not checked. The netlist simulations
+  have no cell delays.
+- The scan shift simulation covers shift only, not capture, and no pattern
+  generation has been made.
+- The hand-off SDC files source `/opt/signoff/sdc.tcl`, and the Liberty views
+  cover the functional mode only.
 - Mutants that survive the bench (seeds 1 to 3), none of them observable at the
   ports with the specification's inputs: the twiddle directory request state
   (bit 3 of its reset value), which only moves a pass start by up to four
@@ -65,14 +79,15 @@ The cell count is about 20% over the plan at the smallest accepted lane count;
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), DFT schedule (`schedule.rst`, generated), floorplan and clocking (`floorplan.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), DFT schedule (`schedule.rst`, generated), floorplan and clocking (`floorplan.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
 | `model/` | bit-exact reference model, schedule check, model tests |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, its vector generator and vectors (generated by `tb/gen_vectors.py`), simulation models of the kit cells for own runs |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's floorplan, power grid, scan and repair scripts |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's floorplan, power grid, scan, clock tree, repair and ECO scripts, hand-off views |
 | `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | CI steps, floorplan and scan check, layout picture |
+| `scripts/` | CI steps, floorplan, scan and layout check, clock insertion and skew, netlist simulations, feed points, views, layout picture |
+| `tests/` | damaged databases and netlists that the own checks must fail, and their make fragments |
 | `runs/` | run table, run records and the layout picture |
 
 ## Test
@@ -82,13 +97,21 @@ The cell count is about 20% over the plan at the smallest accepted lane count;
 runs the CI steps: the model's tests and the schedule check, `signoff run
 signoff/srr.toml --only lock,design,bench,coverage,mutants`, the testbench at
 four and five lanes, the flow through placement with its checks, the floorplan
-and scan check, and `signoff run --early` on the placed database. It ends with a
-line `N passed, N failed`. Single steps are make targets of the same names
-(`model-check`, `function`, `bench-lanes4`, `bench-lanes5`, `place-ci`,
-`floorplan-check`, `early-check`). The flow builds into `build/`.
+and scan check, `signoff run --early` on the placed database, the floorplan
+check on damaged copies, the four-state reset and scan shift simulations on
+the placed netlist with their broken cases, and the clock script on a database
+without a tree. It ends with a line `N passed, N failed`. Single steps are make
+targets of the same names. The flow builds into `build/`.
 
-The unknown-state reset simulation, the scan shift simulation, the clock
-insertion and skew script and `make signoff` do not exist yet.
+    make signoff
+
+builds every stage from the checkout to GDS (`make layout`), applies the ECO
+stage (`make eco`), writes the hand-off views into `build/views` (`make
+views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC), runs the clock
+insertion and skew script at SS and FF, the floorplan and layout check on the
+routed block and on its damaged copies, the reset and scan simulations on the
+final netlist, and `signoff run signoff/srr.toml` in full. It takes about two
+and a half hours on eight threads.
 
 ## Tools
 
