@@ -5,6 +5,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_eco_start.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set spef $::env(ECO_SPEF)
 

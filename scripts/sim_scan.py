@@ -55,7 +55,7 @@ def trace(cells, assigns):
                     queue.append((pins.get("Y"), inversions + 1, latches))
                 elif master.startswith(("DLL", "DHL")) and pin == "D":
                     queue.append((pins.get("Q"), inversions, latches + 1))
-                elif master.startswith("AND2") and SCAN_OUT.fullmatch(pins.get("Y", "")):
+                elif master.startswith("AND2") and (SCAN_OUT.fullmatch(pins.get("Y", "")) or "scan_out_gate" in name):
                     queue.append((pins.get("Y"), inversions, latches))
         return found
 
