@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv from a full run
+SIGNOFF_ARGS ?=
 export FLOW_HOME
 
 .PHONY: test ci model-check function early-check signoff signoff-run sim-reset-final sim-scan-final clean
@@ -26,7 +28,7 @@ signoff:
 	bash scripts/ci.sh $(SIGNOFF_STEPS)
 
 signoff-run:
-	signoff run signoff/srr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) -j $(SIGNOFF_CORES) --out build/signoff/srr
+	signoff run signoff/srr.toml -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) -j $(SIGNOFF_CORES) --out build/signoff/srr $(SIGNOFF_ARGS)
 
 sim-reset-final:
 	$(MAKE) --no-print-directory sim-reset SIM_NETLIST=$(FINAL_RESULTS)/6_final.odb SIM_BUILD=build/sims/final

@@ -25,7 +25,7 @@ proc next_scan_pin {net} {
     if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D") || [string match scan_out_gate_* [$inst getName]]} {
       return $iterm
     }
-    if {[string match BUF* $master]} {
+    if {[string match BUF* $master] || [string match HB* $master]} {
       lappend buffers $inst
     }
   }
