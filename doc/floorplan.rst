@@ -242,6 +242,29 @@ Insertion delay and skew are measured by ``scripts/clock_tree.tcl`` over every
 flop and macro clock pin of clk_core, one corner a session (``make
 clock-tree``).
 
+Repair and ECO
+--------------
+
+Setup is repaired after placement, after the tree and after global routing,
+and hold after the tree and after global routing, each time at SS and FF
+together with a hold margin of 10 ps. The flow times only the functional
+constraints, with scan_en left free so that the scan paths get hold repair.
+
+Three kinds of fault stay after routing, and ``flow/eco.tcl`` (``make eco``)
+fixes them on the routed database as a flow variant of its own. The scan
+outputs are driven by the AND gates that the stitching adds after the port
+buffers, so each gets a buffer at its port. The lockup latch and one flop lie
+60 to 70 um from their leaf buffer, whose slew there exceeds 60 ps, so they get
+a clock buffer of their own. In the shift mode both clocks are timed together,
+and pclk's small tree reaches its registers about 120 ps before clk_core, so
+the paths from pclk registers into the clk_core synchronizers miss hold. The
+stage reads the shift constraints and repairs hold, then reads the functional
+constraints over them and repairs hold again. It makes no setup repair,
+because in a first run a setup repair in the same session, with both sets of
+constraints read, sped the core reset path past its shift-mode hold. The
+changed nets are then routed again incrementally, fill is placed again and
+the flow writes the final report and GDS of the variant.
+
 Power grid
 ----------
 
