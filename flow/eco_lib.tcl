@@ -1,7 +1,7 @@
-# procedures that both ECO rounds share: fill removal, placement snapshots, legalization of changed cells only,
+# procedures of the ECO stage: fill removal, placement snapshots, legalization of changed cells only,
 # incremental routing of the nets on changed cells, and parasitics at both corners
 
-# the routed database of a round, with the platform's RC and barred cells
+# the routed database, with the platform's RC and barred cells
 proc eco_read {odb} {
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -9,7 +9,7 @@ proc eco_read {odb} {
   return [ord::get_db_block]
 }
 
-# fill is placed again at the end of the last round
+# fill is placed again at the end of the stage
 proc eco_remove_fill {block} {
   set fill {}
   foreach inst [$block getInsts] {

@@ -70,22 +70,18 @@ clock-tree-skew-fault:
 
 .PHONY: clock-tree-skew-fault
 
-# last fixes on the routed database, as a flow variant of its own whose final report and gds the flow writes:
-# a first round of edits, routed and extracted, and a second of hold repair on those parasitics
+# last fixes on the routed database, as a flow variant of its own whose final report and gds the flow writes
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/srr/eco
 FLOW_MAKE_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_eco_edit.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_edit.tcl flow/eco_lib.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_lib.tcl
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/srr/eco $(FLOW_WORK)/reports/asap7/srr/eco $(FLOW_WORK)/objects/asap7/srr/eco
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
-	test -s $@
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_edit.odb flow/eco.tcl flow/eco_lib.tcl
-	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
