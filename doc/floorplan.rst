@@ -258,12 +258,26 @@ buffers, so each gets a buffer at its port. The lockup latch and one flop lie
 a clock buffer of their own. In the shift mode both clocks are timed together,
 and pclk's small tree reaches its registers about 120 ps before clk_core, so
 the paths from pclk registers into the clk_core synchronizers miss hold. The
-stage reads the shift constraints and repairs hold, then reads the functional
-constraints over them and repairs hold again. It makes no setup repair,
-because in a first run a setup repair in the same session, with both sets of
-constraints read, sped the core reset path past its shift-mode hold. The
-changed nets are then routed again incrementally, fill is placed again and
-the flow writes the final report and GDS of the variant.
+stage reads the extracted parasitics of the routed block, then the shift
+constraints, and repairs hold at SS and FF with a margin of 10 ps; it then
+reads the functional constraints over them and repairs hold again. The
+parasitics come before the constraints, because the constraints choose the
+register nearest the mean clock arrival as the reference of the port delays
+when they are read. The leaf net that the lockup buffer relieves keeps its
+parasitics from before the edit, with the wire to the far pins, so its other
+sinks are timed late; the stage gives its buffer and wire an early derate of
+0.2 for the repair. It makes no setup repair, because in a first run a setup
+repair in the same session, with both sets of constraints read, sped the core
+reset path past its shift-mode hold. The changed nets are then routed again
+incrementally, fill is placed again and the flow writes the final report and
+GDS of the variant.
+
+In the first run of ``make signoff`` (R1 in the run records) the stage read
+the constraints before the parasitics and had no derate, and sign-off found
+the core reset input 18.0 ps short of hold in the shift mode and one scan
+path launched from the relieved leaf net 0.9 ps short at FF. A stage in two
+rounds, which routed and extracted the edits before the hold repair, lost the
+routing of 1,522 untouched nets in its second detailed route and crashed.
 
 Power grid
 ----------

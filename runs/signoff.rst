@@ -1,5 +1,8 @@
-Sign-off of the first routed block (P5)
-=======================================
+Sign-off runs
+=============
+
+First routed block (P5)
+-----------------------
 
 P5 is the first pass from synthesis to GDS, with the clock tree of
 ``runs/clock_tree.rst``. ``signoff run signoff/srr.toml`` was run in full on
@@ -68,5 +71,110 @@ registers that synthesis removes, listed as removed in the configuration.
 Each of these is fixed on the routed database by ``flow/eco.tcl``
 (``make eco``): a buffer at each scan output, a clock buffer beside the lockup
 latch, hold repair with the shift constraints and then with the functional
-ones at both corners, and an incremental route. The run of the ECO stage and
-``make signoff`` follow below.
+ones at both corners, and an incremental route. The runs of ``make signoff``
+follow below.
+
+First make signoff (R1)
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run in a clean clone of commit
+b5ba4f7 with an empty HOME and the build folder inside the clone, eight flow
+threads and eight sign-off jobs. The ECO stage was then one round
+(buffers, hold repair and routing in one session, on the parasitics from
+before the edits). Every step of ``make signoff`` ran; all but the last
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - layout (synthesis to GDS)
+     - pass
+     - 4,358 s
+   * - eco
+     - pass; shift mode −96.5 ps before repair, 515 hold buffers;
+       functional mode −8.8 ps, 78 hold buffers; 602 cells, 950 nets routed
+       again
+     - 1,666 s
+   * - views
+     - pass
+     - 91 s
+   * - clock-tree
+     - SS: insertion 303.1 ps, skew 67.9 ps; FF: 229.3 ps, 62.2 ps
+     - 47 s
+   * - clock-tree-skew-fault, final-check, check-faults
+     - pass (all 24 floorplan, scan and routed checks; every damaged copy
+       fails its named checks)
+     - 187 s
+   * - sim-reset-final, sim-scan-final
+     - SIM RESET PASS, SIM SCAN PASS on the ECO netlist
+     - 153 s
+   * - signoff-run
+     - SIGNOFF FAIL, 26 passed; failed: slack; not applicable: lock (the
+       clone has no locked limits beside it), frozen, antenna, rebuilt,
+       levels, faults, record
+     - 1,317 s
+
+::
+
+   fail hold/func/FF: -0.000866 ns (at least 0), u_echo.echo_tlast$_SDFF_PP0_/QN to u_chan.h_odd[1]$_DFFE_PP_/SI; 1 of 13237 endpoints miss
+   fail hold/shift/SS: -0.018027 ns (at least 0), core_rst_n to u_core_reset.stage1$_DFF_P_/D; 1 of 13253 endpoints miss
+   fail hold/shift/TT: -0.016032 ns (at least 0), core_rst_n to u_core_reset.stage1$_DFF_P_/D; 1 of 13253 endpoints miss
+   fail hold/shift/FF: -0.014282 ns (at least 0), core_rst_n to u_core_reset.stage1$_DFF_P_/D; 2 of 13253 endpoints miss
+
+Both causes lay in the ECO stage. Its hold repair read the constraints before
+the parasitics, and the constraints choose the register nearest the mean
+clock arrival as the reference of the port delays when they are read: the
+reference that the stage timed core_rst_n from arrived later than sign-off's
+(u_dft.u_bfly.held[24], 241.5 ps at SS), so one BUFx2 looked enough there.
+The stage also timed the leaf net that the lockup buffer relieves with its
+parasitics from before the edit; routed, the net is lighter, and the flop
+u_echo.echo_tlast on it launches about 10 ps earlier. A session on the
+routed ECO database with one corner loaded gave −18.03 ps at the reset input
+with the flow's extracted parasitics and with sign-off's alike; in the base
+block the same session gave +11.3 ps on the scan path from u_echo.echo_tlast
+at FF, against sign-off's −0.9 ps after the ECO. The ECO stage now reads the
+parasitics first and derates the relieved leaf net (floorplan chapter, Repair
+and ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - R1
+   * - setup WNS, func, SS / TT / FF (ps)
+     - ≥ 0
+     - +5.0 / +144.6 / +201.8
+   * - hold WNS, func, SS / TT / FF (ps)
+     - ≥ 0
+     - +11.4 / +5.4 / −0.9
+   * - setup WNS, shift, SS / TT / FF (ps)
+     - ≥ 0
+     - +1,606 / +1,710 / +1,768
+   * - hold WNS, shift, SS / TT / FF (ps)
+     - ≥ 0
+     - −18.0 / −16.0 / −14.3
+   * - clk_core mean arrival, SS / TT / FF (ps)
+     -
+     - 260.4 / 211.1 / 185.9
+   * - clock skew, port skew, clock slew at TT
+     - ≤ 80 ps, ≤ 45.2 ps, ≤ 60 ps
+     - 76.4 ps, 43.5 ps, 58.3 ps
+   * - static IR drop, VDD / VSS
+     - ≤ 3%
+     - 2.39% (16.7 mV) / 2.03% (14.2 mV), 71.7 mW at TT
+   * - DRC, LVS, router markers
+     - clean
+     - 0, pass, 0
+   * - cells placed (sign-off's count, without fill), utilization
+     -
+     - 66,413, 55.7%
+   * - SLVT share (own check)
+     - ≤ 25%
+     - 1.9% (1,234 of 66,413)
+   * - mutants, lines, branches
+     - 85%, 70%, 90%
+     - 96.7% and 95.0%, 99.4%, 99.2%
