@@ -121,7 +121,7 @@ more often than this lowers the block's drop.
      - 3%
      - 2.03% (14.2 mV), estimate
 
-The figures were measured by sign-off on run P5, at 71.7 mW. The SRAM
+The figures were measured by sign-off on run R2, at 71.7 mW. The SRAM
 power in them rests on the macros' typical Liberty and on the estimates of
 3 mW for each 2048x39 and 6 mW for each 256x256 macro, so they are
 estimates. The largest drop on VDD lies at the north edge above the last row of
@@ -143,13 +143,13 @@ Clocks
      - 904.2 ps (func), 10 ns (shift)
      - at most 350 ps
      - at most 80 ps
-     - not measured
-     - not measured
+     - 303.0 ps at SS, 229.3 ps at FF
+     - 67.9 ps at SS, 62.2 ps at FF
    * - pclk
      - 10 ns
      -
      -
-     - not measured
+     - mean register arrival 140.4 ps at SS, 99.5 ps at FF
      - not measured
 
 clk_core and pclk are asynchronous in the functional mode. Every path between
@@ -160,6 +160,10 @@ end and the sensing processor are balanced to the same clk_core tree, which is
 why its insertion delay is limited. The Liberty views give the insertion delay
 as the clock tree path of the clk_core pin, and the parent balances its own
 tree to it.
+
+The clk_core figures are the project's clock script over every flop and
+macro clock pin, and the pclk figures sign-off's mean arrival at its
+registers, both on run R2 with extracted parasitics.
 
 Resets
 ------

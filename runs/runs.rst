@@ -84,12 +84,37 @@ then.
      - 65,811 with the tree and repair
      - 8,527
      - 56,239
+   * - R1
+     - 3
+     - make signoff from a clean clone: GDS, ECO, full sign-off (FAIL, hold)
+     - +5.0 (routed, SS)
+     - 0
+     - −18.0 in shift mode, −0.9 at FF
+     - 0
+     - 0
+     - 58,492
+     - 66,413
+     - 8,571
+     - 56,239
+   * - R2
+     - 3
+     - make signoff again from the ECO stage: SIGNOFF PASS
+     - +5.0 (routed, SS)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 58,492
+     - 66,422
+     - 8,571
+     - 56,239
 
 From P5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and overflow and DRC are the global router's and the kit's deck.
 Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
 runs are in sizing.rst (P1, P2), placement.rst (P3), clock_tree.rst (P4 and
-the tree of P5) and signoff.rst (P5 and the make signoff run). The placement
-picture of P3 is placed.png, and routed.png is the final placement of P5 from
-the flow's final report.
+the tree of P5) and signoff.rst (P5, and the make signoff runs R1 and R2).
+Cells placed from R1 on are sign-off's count. The placement picture of P3 is
+placed.png, and routed.png is the routed block of R2 from the flow's final
+report.

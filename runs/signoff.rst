@@ -178,3 +178,109 @@ and ECO).
    * - mutants, lines, branches
      - 85%, 70%, 90%
      - 96.7% and 95.0%, 99.4%, 99.2%
+
+Second make signoff (R2): SIGNOFF PASS
+--------------------------------------
+
+After the ECO stage was changed (parasitics read before the constraints, an
+early derate on the leaf net that the lockup buffer relieves, results emptied
+before the stage runs), ``make signoff SIGNOFF_ARGS=--record`` was run again
+in the same clone at commit 80ef9d4. The layout stages, whose inputs had not
+changed since R1, were up to date and were not run again (11 s); every later
+step ran. An intermediate version of the stage in two rounds, in the same
+clone, crashed in its second detailed route and is not a run of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - layout
+     - up to date from R1
+     - 11 s
+   * - eco
+     - pass; shift mode −96.5 ps before repair, 518 hold buffers;
+       functional mode −22.7 ps with the derate, 84 hold buffers; 611 cells
+       added or resized, 964 nets routed again, 0 router markers
+     - 1,433 s
+   * - views
+     - pass (GDS, LEF, netlist, SPEF, SS and FF Liberty, SDC)
+     - 76 s
+   * - clock-tree
+     - SS: insertion 303.0 ps, skew 67.9 ps; FF: 229.3 ps, 62.2 ps
+     - 41 s
+   * - clock-tree-skew-fault, final-check, check-faults
+     - pass
+     - 156 s
+   * - sim-reset-final
+     - SIM RESET PASS on the ECO netlist
+     - 12 s
+   * - sim-scan-final
+     - SIM SCAN PASS, 6,224 scan flops in eight chains, 1,035 shift cycles
+     - 101 s
+   * - signoff-run
+     - SIGNOFF PASS srr: 27 passed; not applicable: lock, frozen, antenna,
+       rebuilt, levels, faults, record
+     - 1,046 s
+
+``lock`` is not applicable in the clone, which has no locked limits beside
+it; ``signoff lock`` in the project's checkout passes. ``record`` wrote the
+16 recorded figures to ``runs/signoff.csv`` (committed as written by this
+run), against which later runs compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - R2
+   * - setup WNS, func, SS / TT / FF (ps)
+     - ≥ 0
+     - +5.0 / +144.7 / +200.7
+   * - hold WNS, func, SS / TT / FF (ps)
+     - ≥ 0
+     - +11.4 / +9.7 / +7.3
+   * - setup WNS, shift, SS / TT / FF (ps)
+     - ≥ 0
+     - +1,585 / +1,696 / +1,758
+   * - hold WNS, shift, SS / TT / FF (ps)
+     - ≥ 0
+     - +11.4 / +9.7 / +7.3
+   * - clk_core insertion and skew over every flop and macro pin, own
+       script, SS / FF (ps)
+     - ≤ 350, ≤ 80
+     - 303.0 and 67.9 / 229.3 and 62.2
+   * - clk_core mean arrival, SS / TT / FF (ps), sign-off
+     -
+     - 260.4 / 211.1 / 185.9
+   * - pclk mean arrival, SS / TT / FF (ps), sign-off
+     -
+     - 140.4 / 113.1 / 99.5
+   * - clock skew, port skew, clock slew at TT, sign-off
+     - ≤ 45.2 ps port skew, ≤ 60 ps slew
+     - 76.2 ps, 43.5 ps, 58.3 ps
+   * - static IR drop, VDD / VSS, 20 feed points a rail
+     - ≤ 3%
+     - 2.39% (16.7 mV) / 2.03% (14.2 mV), 71.7 mW at TT
+   * - DRC, LVS, router markers
+     - clean
+     - 0, pass, 0
+   * - cells placed (sign-off's count, without fill), cell area, utilization
+     -
+     - 66,422, 8,571 um2, 55.7%
+   * - SLVT share, own check
+     - ≤ 25%
+     - 1.9% (1,234 of 66,422)
+   * - wire length, vias
+     -
+     - 347,116 um, 658,149
+   * - mutants, lines, branches
+     - 85%, 70%, 90%
+     - 96.7% and 95.0%, 99.4%, 99.2%
+
+The worst hold paths after the stage are u_echo.valid, the flop that moved
+to the lockup buffer, at +7.3 ps at FF in both modes, and scan paths at
++9.8 ps. Clock slew is 58.3 ps against 60 ps and port skew 43.5 ps against
+45.2 ps, the smallest margins of the run after setup at SS (+5.0 ps).
+runs/routed.png is the routed block of R2 from the flow's final report.

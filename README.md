@@ -8,39 +8,48 @@ block is the bistatic echo for the sensing processor. It is hardened as one
 flat ASAP7 block, `srr`, at 1,105.92 MHz with seven SRAM macros and three
 removal lanes.
 
-<img src="runs/routed.png" alt="srr after routing, run P5" width="420">
+<img src="runs/routed.png" alt="srr after routing and the ECO stage, run R2" width="420">
 
-The block is **not signed off yet**. It has been routed to GDS and taken
-through the full `signoff run` in both modes at SS, TT and FF. The misses that
-run found are fixed by the ECO stage, and the run of `make signoff` that
-checks the fixed block is recorded in `runs/signoff.rst`. Figures below name
-the run that made them (records in `runs/`, bench runs by their plusargs).
+The block is **signed off**: `make signoff`, run in a clean clone (run R2),
+rebuilt the ECO stage, the hand-off views and the project's own checks on the
+routed block and ended `SIGNOFF PASS srr: 27 passed` in both modes at SS, TT
+and FF. Its layout stages were those of run R1, the first `make signoff` from
+a clean clone, whose only failure was hold (−18.0 ps in the shift mode, −0.9
+ps at FF) and whose inputs to those stages R2 did not change. Figures below
+name the run that made them (records in `runs/`, bench runs by their
+plusargs).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, func, SS / TT / FF | WNS ≥ 0 at 904.2 ps | +4.4 / +144.6 / +200.5 ps | P5 |
-| hold, func, SS / TT / FF | ≥ 0 | +5.8 / +3.7 / −8.8 ps before the ECO stage | P5 |
-| hold, shift, SS / TT / FF | ≥ 0 | −96.5 / −79.7 / −79.2 ps before the ECO stage | P5 |
-| full-band symbol, eight ports | ≤ 29,520 + 25,920/LANES = 38,160 and ≤ 39,456 cycles | 34,970 cycles | `test=workload` |
-| clk_core insertion delay and skew, every flop and macro pin | ≤ 350 ps, ≤ 80 ps | SS 304.2 and 68.7 ps, FF 230.5 and 63.1 ps | R1 |
-| SLVT share | ≤ 25% of cells | 1.9% (1,233 of 65,811) | P5 |
-| starting utilization | 54% | 54.4% at floorplan, 55.6% routed | P5 |
-| outline | width 1.25 × height | 270.0 × 216.0 um (58,320 um2) | P5 |
-| cells | about 52,000 | 58,492 synthesized, 65,811 placed with tree and repair | P5 |
-| scan | eight chains | 8 × 778 flops, one lockup latch | P5 |
-| signal layers | M1 to M7, M8 and M9 power only | sign-off routing check passes | P5 |
-| static IR drop, 20 feed points a rail | ≤ 3% per rail | VDD 2.39%, VSS 2.03% at 71.7 mW | P5 |
-| DRC and LVS | clean | 0 markers, LVS pass | P5 |
-| lines, branches, mutants | 90%, 90%, 85% and 70% | 99.4%, 99.2%, 96.7% and 95.0% | P5 |
+| clk_core setup, func, SS / TT / FF | WNS ≥ 0 at 904.2 ps | +5.0 / +144.7 / +200.7 ps | R2 |
+| hold, func, SS / TT / FF | ≥ 0 | +11.4 / +9.7 / +7.3 ps | R2 |
+| setup, shift, SS / TT / FF | ≥ 0 at 10 ns | +1,585 / +1,696 / +1,758 ps | R2 |
+| hold, shift, SS / TT / FF | ≥ 0 | +11.4 / +9.7 / +7.3 ps | R2 |
+| full-band symbol, eight ports | ≤ 29,520 + 25,920/LANES = 38,160 and ≤ 39,456 cycles | 34,970 cycles | `test=workload`, R2 |
+| clk_core insertion delay and skew, every flop and macro pin | ≤ 350 ps, ≤ 80 ps | SS 303.0 and 67.9 ps, FF 229.3 and 62.2 ps | R2 |
+| SLVT share | ≤ 25% of cells | 1.9% (1,234 of 66,422) | R2 |
+| starting utilization | 54% | 54.4% at floorplan, 55.7% routed | R2 |
+| outline | width 1.25 × height | 270.0 × 216.0 um (58,320 um2) | R2 |
+| cells | about 52,000 | 58,492 synthesized, 66,422 placed with tree and repair | R2 |
+| scan | eight chains | 8 × 778 flops, one lockup latch, flushed on the final netlist | R2 |
+| signal layers | M1 to M7, M8 and M9 power only | sign-off routing check passes | R2 |
+| static IR drop, 20 feed points a rail | ≤ 3% per rail | VDD 2.39%, VSS 2.03% at 71.7 mW | R2 |
+| DRC and LVS | clean | 0 markers, LVS pass | R2 |
+| lines, branches, mutants | 90%, 90%, 85% and 70% | 99.4%, 99.2%, 96.7% and 95.0% | R2 |
 
 The cell count is about 20% over the plan at the smallest accepted lane count;
 `runs/sizing.rst` gives the derivation.
 
 ## Open items
 
-- Every check that failed in the run of `make signoff` stands in
-  `signoff/pending` with its figure. Sign-off's `record` check needs a
-  `runs/signoff.csv` written by a run with `--record`.
+- No check fails, so there is no `signoff/pending`. `runs/signoff.csv` holds
+  the figures that R2 recorded, against which later full runs compare.
+- The smallest margins at sign-off are setup at SS (+5.0 ps), clock slew
+  (58.3 ps against 60 ps) and port skew (43.5 ps against 45.2 ps), all from
+  R2. Hold after the ECO stage is +7.3 ps at FF. The stage times the leaf net
+  that the lockup buffer relieves with its parasitics from before the edit,
+  under an early derate of 0.2 (`doc/floorplan.rst`, Repair and ECO), and
+  makes no setup repair.
 - The cell count is about 20% over the plan (`runs/sizing.rst`).
 - Flat synthesis merges the stall register's copies into one register, so the
   replicated stall register of the plan is not in the netlist. The buffered
@@ -110,8 +119,9 @@ stage (`make eco`), writes the hand-off views into `build/views` (`make
 views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC), runs the clock
 insertion and skew script at SS and FF, the floorplan and layout check on the
 routed block and on its damaged copies, the reset and scan simulations on the
-final netlist, and `signoff run signoff/srr.toml` in full. It takes about two
-and a half hours on eight threads.
+final netlist, and `signoff run signoff/srr.toml` in full. It took 2 h 10 min
+on eight threads from a clean clone (run R1). `make signoff
+SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 ## Tools
 
