@@ -284,3 +284,15 @@ to the lockup buffer, at +7.3 ps at FF in both modes, and scan paths at
 +9.8 ps. Clock slew is 58.3 ps against 60 ps and port skew 43.5 ps against
 45.2 ps, the smallest margins of the run after setup at SS (+5.0 ps).
 runs/routed.png is the routed block of R2 from the flow's final report.
+
+What sign-off's notes in R2 leave out: the DRC deck ran on 119 of the die's
+594 windows (others are drawn with --seed), and 47,195 markers in 16 rules
+that stock blocks break too were not judged; the SRAMs are black boxes taken
+as their LEF pins in DRC and LVS; LVS traced the GDS's metal and vias to the
+cells' pins and extracted no device, since the kit has no LVS deck; the
+activity for power and drop comes from a run without cell delays, and the
+SRAM power is what their Liberty and the configured estimates give; equivalence
+and the rtl check compare with scan_en = 0 only, and 28 of 19,862 compare
+points rest on 20,000 random cycles behind the registers that synthesis
+removes, and two of those (u_dft.u_bfly.partial[113] and [227]) never
+changed in them.
