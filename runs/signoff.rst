@@ -296,3 +296,12 @@ and the rtl check compare with scan_en = 0 only, and 28 of 19,862 compare
 points rest on 20,000 random cycles behind the registers that synthesis
 removes, and two of those (u_dft.u_bfly.partial[113] and [227]) never
 changed in them.
+
+Release bars on R2
+------------------
+
+``signoff run signoff/srr.toml --release`` was then run on the R2 block in
+the same clone (``--out build/signoff/release``, eight jobs): ``SIGNOFF PASS
+srr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults``. Its ``record`` check compared the 18 recorded figures with
+``runs/signoff.csv`` and passed. Its DRC ran on the same 119 windows as R2's.

@@ -13,7 +13,8 @@ removal lanes.
 The block is **signed off**: `make signoff`, run in a clean clone (run R2),
 rebuilt the ECO stage, the hand-off views and the project's own checks on the
 routed block and ended `SIGNOFF PASS srr: 27 passed` in both modes at SS, TT
-and FF. Its layout stages were those of run R1, the first `make signoff` from
+and FF; `signoff run --release` on the same block passed as well (28 checks,
+its record matching `runs/signoff.csv`). Its layout stages were those of run R1, the first `make signoff` from
 a clean clone, whose only failure was hold (−18.0 ps in the shift mode, −0.9
 ps at FF) and whose inputs to those stages R2 did not change. Figures below
 name the run that made them (records in `runs/`, bench runs by their
