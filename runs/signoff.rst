@@ -303,5 +303,5 @@ Release bars on R2
 ``signoff run signoff/srr.toml --release`` was then run on the R2 block in
 the same clone (``--out build/signoff/release``, eight jobs): ``SIGNOFF PASS
 srr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults``. Its ``record`` check compared the 18 recorded figures with
+faults``. Its ``record`` check (18 items) compared the recorded figures with
 ``runs/signoff.csv`` and passed. Its DRC ran on the same 119 windows as R2's.
