@@ -458,12 +458,16 @@ processor's two-beat skid buffer takes it whether or not echo_tready is high in
 that cycle. Every beat is presented exactly once. At most one beat is presented
 after a cycle in which echo_tready is low.
 
-A macro cannot hold a read in flight. Its output changes at every enabled edge
-and is unknown while ce_in is low. The read ports that the stall governs (the
-working buffers in the unload role, CH0 and CH1) are therefore followed by
-two-entry hold stages on the free-running clock, which catch the word in flight
-at the first held edge (R4). The macros' clocks and chip enables are never gated
-by the stall. At five lanes a user boundary can fall inside a beat. The last X
+Each macro is clocked through a clock gate of its own (``srr_clock_gate`` in
+the SRAM wrapper) whose enable is the macro's registered chip enable, so a
+macro sees an edge only in a cycle with an access and its read data stays
+unchanged in between. A macro cannot hold a read in flight. While its chip
+enable stays high its output changes at every edge. The read ports that the
+stall governs (the working buffers in the unload role, CH0 and CH1) are
+therefore followed by two-entry hold stages on the free-running clock, which
+catch the word in flight at the first held edge (R4). The stall never gates a
+macro clock or chip enable. A chip enable that the stall holds high keeps its
+macro clocked. At five lanes a user boundary can fall inside a beat. The last X
 of the user then stays in the hold stage while the next user's passes run, and
 the straddling beat waits for the next user's first point (R3). The load and
 passes of the DFT do not stall.

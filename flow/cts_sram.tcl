@@ -1,10 +1,31 @@
-# each sram clock pin gets a buffer of its own next to the pin, fed from the net one level above the nearest register leaf, so that the long wire to the pin and the extra stage together match the leaf's own delay
+# each sram clock gate stands next to its macro's clock pin and is fed from the tree above the register leaf nearest the
+# pin. the level is measured at ss: the lowest whose edge reaches the pin no later than that leaf's registers, because the
+# long wire to a far pin and the gate's own delay can put the macro after every register, and the leaves are then balanced
+# to it. the gate of the netlist drives the 25 fF clock pin with a slew of 120 ps and 80 ps of delay at ss, so it becomes
+# the strongest slvt gate (30 ps and 32 ps)
 source $::env(SRR_HOME)/flow/clock_arrival.tcl
 
+proc slow_arrival {pins} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [clock_arrivals $pin slow] clk_core]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
 set block [ord::get_db_block]
-set index 0
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach item $::sram_clocks {
-  lassign $item inst_name net_name
+  lassign $item inst_name gate_name net_name
   set macro [$block findInst $inst_name]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] found x y
@@ -28,29 +49,38 @@ foreach item $::sram_clocks {
     error "no register leaf of $net_name for $inst_name"
   }
 
-  set leaf_buffer [$best getInst]
-  set parent ""
-  foreach iterm [$leaf_buffer getITerms] {
-    if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+  # the leaf's registers set the time to meet
+  set leaf [$best getNet]
+  set registers {}
+  foreach iterm [$leaf getITerms] {
+    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
   }
+  set target [slow_arrival $registers]
 
-  # the pin lies on the macro's edge, so the buffer goes just outside it
+  # the pin lies on the macro's edge, so the gate goes just outside it
   set box [$macro getBBox]
   set step [expr {3 * [$block getDbUnitsPerMicron]}]
   set bx [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $step : [$box xMax] + $step}]
-  set master [$leaf_buffer getMaster]
-  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
-  $buffer setLocation $bx $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  $pin disconnect
-  $pin connect $net
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    if {[$mterm getIoType] eq "INPUT"} { [$buffer findITerm [$mterm getName]] connect $parent }
-    if {[$mterm getIoType] eq "OUTPUT"} { [$buffer findITerm [$mterm getName]] connect $net }
+  set gate [$block findInst $gate_name]
+  $gate swapMaster $gate_master
+  $gate setLocation $bx $y
+  $gate setPlacementStatus PLACED
+
+  # one level above the leaf first, then higher while the pin is still late
+  set clock_pin [$gate findITerm CLK]
+  set feed [input_net [$best getInst]]
+  for {set level 1} {1} {incr level} {
+    $clock_pin connect $feed
+    set arrival [slow_arrival [list [get_pins $inst_name/clk]]]
+    set driver [$feed getFirstOutput]
+    if {$arrival <= $target || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+    set higher [input_net [$driver getInst]]
+    if {$higher eq "NULL" || [$higher getSigType] ne "CLOCK"} break
+    $clock_pin disconnect
+    set feed $higher
   }
-  puts [format "%s/clk from %s beside it, fed by %s, %.1f um from the nearest leaf" $inst_name [$buffer getName] [$parent getName] [expr {$best_distance / 1000.0}]]
-  incr index
+  puts [format "%s/clk from %s beside it, fed by %s, %d levels above the nearest leaf %.1f um away, at %.1f ps against its registers' %.1f ps" \
+    $inst_name $gate_name [$feed getName] $level [expr {$best_distance / 1000.0}] $arrival $target]
 }

@@ -116,6 +116,7 @@ module srr_chan_store (
 
   srr_sram_256x256 u_ch0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (bank_enable[0]),
     .write   (bank_write),
     .address (bank_address),
@@ -125,6 +126,7 @@ module srr_chan_store (
 
   srr_sram_256x256 u_ch1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (bank_enable[1]),
     .write   (bank_write),
     .address (bank_address),

@@ -207,6 +207,7 @@ module srr_dft (
   srr_dft_twiddle u_twiddle (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .configure      (configure),
     .num_rb         (context_num_rb),
     .ready          (twiddle_ready),
@@ -290,6 +291,7 @@ module srr_dft (
 
   srr_sram_2048x39 u_b0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (macro_enable[0]),
     .write   (macro_write[0]),
     .address (macro_address[0]),
@@ -299,6 +301,7 @@ module srr_dft (
 
   srr_sram_2048x39 u_b1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (macro_enable[1]),
     .write   (macro_write[0]),
     .address (macro_address[0]),
@@ -308,6 +311,7 @@ module srr_dft (
 
   srr_sram_2048x39 u_b2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (macro_enable[2]),
     .write   (macro_write[1]),
     .address (macro_address[1]),
@@ -317,6 +321,7 @@ module srr_dft (
 
   srr_sram_2048x39 u_b3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (macro_enable[3]),
     .write   (macro_write[1]),
     .address (macro_address[1]),

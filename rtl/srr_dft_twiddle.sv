@@ -1,6 +1,7 @@
 module srr_dft_twiddle (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             configure,
   input  logic [8:0]       num_rb,
   output logic             ready,
@@ -184,6 +185,7 @@ module srr_dft_twiddle (
 
   srr_sram_2048x39 u_tw (
     .clk     (clk),
+    .scan_en (scan_en),
     .enable  (table_enable),
     .write   (table_write),
     .address (table_address),

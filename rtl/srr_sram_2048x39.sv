@@ -1,5 +1,6 @@
 module srr_sram_2048x39 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [10:0] address,
@@ -7,8 +8,18 @@ module srr_sram_2048x39 (
   output logic [38:0] rdata
 );
 
+  logic ram_clk;
+
+  // the macro sees an edge only in a cycle with an access, so its read data holds in between
+  srr_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram7_2048x39 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

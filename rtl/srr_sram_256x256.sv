@@ -1,5 +1,6 @@
 module srr_sram_256x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +8,18 @@ module srr_sram_256x256 (
   output logic [255:0] rdata
 );
 
+  logic ram_clk;
+
+  // the macro sees an edge only in a cycle with an access, so its read data holds in between
+  srr_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram7_256x256 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
