@@ -32,9 +32,10 @@ SRR_MACRO_LIBS = $(foreach macro,$(SRR_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro)
 export ADDITIONAL_LEFS = $(foreach macro,$(SRR_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(SRR_MACRO_LIBS)
 
-# repair corners
-export CORNERS = slow fast
+# repair corners. hold is repaired at tt too, since sign-off judges it there and the fast corner does not bound it
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRR_MACRO_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRR_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRR_MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 10
 

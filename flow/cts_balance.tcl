@@ -22,7 +22,7 @@ proc sink_range {pins} {
   return [list [lindex $times 0] [lindex $times end]]
 }
 
-# the flow loads both corners, and the slow one sets the window
+# the flow loads several corners, and the slow one sets the window
 set ::balance_corner [expr {[llength [sta::scenes]] > 1 ? "slow" : ""}]
 
 set block [ord::get_db_block]

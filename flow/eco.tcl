@@ -1,4 +1,4 @@
-# last fixes on the routed block after the setup stage: hold in shift mode and at ff;
+# last fixes on the routed block after the setup stage: hold in shift and functional mode at every corner;
 # the flow's own constraints are not read, since their exceptions would hide the shift-mode crossings
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL

@@ -1,5 +1,5 @@
 # procedures of the ECO stage: fill removal, placement snapshots, legalization of changed cells only,
-# incremental routing of the nets on changed cells, and parasitics at both corners
+# incremental routing of the nets on changed cells, and parasitics at every corner
 
 # the routed database, with the platform's RC and barred cells
 proc eco_read {odb} {
@@ -67,8 +67,9 @@ proc eco_unroute {block changed} {
   return [dict size $nets]
 }
 
-# the extracted parasitics serve the slow and the fast corner, as in sign-off, whose one set of RC rules serves both
+# the extracted parasitics serve every corner, as in sign-off, whose one set of RC rules serves them all
 proc eco_read_parasitics {spef} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
