@@ -1,6 +1,7 @@
 source $::env(SRR_HOME)/flow/cts_sram.tcl
 source $::env(SRR_HOME)/flow/cts_reach.tcl
 source $::env(SRR_HOME)/flow/cts_balance.tcl
+source $::env(SRR_HOME)/flow/scan_reorder.tcl
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again with propagated clocks

@@ -150,3 +150,89 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   puts "scan: chain $chain, $length flops, $lockups lockup latches"
 }
+
+# scan_en tree, planned over the enable pins in place of the placer's repair chain: leaf buffers over clusters
+# of nearby pins and levels above them, so that repair finds every net of it within the Liberty limits.
+# A cluster is split while it holds too many pins or too much wire for its pins, as half-perimeter in um times
+# pins, with a pin for every 12 um of wire. A load of 6,000 kept the slow corner's slew near 200 ps, against 320
+proc enable_groups {pins limit} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [expr {double($width + $height) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set count [llength $pins]
+  if {$count == 1 || ($count <= $limit && $length * ($count + $length / 12) <= 6000)} {
+    return [list $pins]
+  }
+  set pins [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set split [expr {$count * ($parts / 2) / $parts}]
+  return [concat [enable_groups [lrange $pins 0 $split-1] $limit] [enable_groups [lrange $pins $split end] $limit]]
+}
+
+# enable pins below the port buffer, and the placer's buffers between them
+set port_net [[$block findBTerm scan_en] getNet]
+set root $port_net
+set sinks {}
+set old_buffers {}
+set nets [list $port_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$net eq $port_net && $root eq $port_net} {
+      set root $output
+    } else {
+      lappend old_buffers $inst
+    }
+    lappend nets $output
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# a buffer for each cluster, level by level, up to one that the port buffer drives
+set pins [lmap iterm $sinks {list $iterm {*}[[$iterm getInst] getLocation]}]
+set level 0
+set added 0
+while {1} {
+  set limit [expr {$level ? 16 : 96}]
+  set next {}
+  foreach group [enable_groups $pins $limit] {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      set sum_x [expr {$sum_x + [lindex $pin 1]}]
+      set sum_y [expr {$sum_y + [lindex $pin 2]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set buffer [new_cell BUFx12f_ASAP7_75t_L scan_enable_buffer_${level}_[llength $next] $x $y]
+    set net [odb::dbNet_create $block scan_enable_${level}_[llength $next]]
+    [$buffer findITerm Y] connect $net
+    foreach pin $group {
+      [lindex $pin 0] connect $net
+    }
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr added
+  }
+  set pins $next
+  incr level
+  if {[llength $pins] == 1} break
+}
+[lindex $pins 0 0] connect $root
+puts "scan: scan_en tree of $added buffers in $level levels over [llength $sinks] pins, [llength $old_buffers] repair buffers removed"
