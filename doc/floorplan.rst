@@ -6,17 +6,16 @@ edge. The five 2048x39 macros stand upright in a row in face-to-face pairs, the
 two 256x256 channel banks face each other in the north-east, and the logic fills
 the band below the row and the region below the banks. The floorplan, pins,
 power grid and scan insertion are written in ``flow/`` as scripts that find
-every object by query. Sizes below are those of run P2 (see the run records),
-the complete RTL at three lanes. Run P3, on the final RTL, has a die of
-270.675 x 216.540 um at 54.2%.
+every object by query. The outline has been fixed at 270.0 x 216.0 um since the
+RTL was frozen, and the locked limits hold its area.
 
 Outline
 -------
 
-The outline is derived from the synthesized netlist when the floorplan is made.
-The cell area counts every flop at the area of the scan flop that replaces it
-after the floorplan. Cells and macros fill 54% of the core, and the die is 1.25
-times as wide as it is tall. The core keeps a margin of 2.16 um (eight rows) to
+The outline was derived from the synthesized netlist of run P2, the complete
+RTL at three lanes. The cell area counts every flop at the area of the scan
+flop that replaces it after the floorplan. Cells and macros fill 54% of the
+core, and the die is 1.25 times as wide as it is tall. The core keeps a margin of 2.16 um (eight rows) to
 the die on every side, and the row count is kept even so that the die width
 lies on the 1 nm grid.
 
@@ -38,8 +37,9 @@ lies on the 1 nm grid.
    * - utilization at the floorplan
      - 54.0% (54.4% with the tap and end cells)
 
-The outline is fixed when the RTL is frozen. Until then it follows the
-netlist, so a change of the cell area moves it.
+Since the RTL was frozen, ``flow/floorplan.tcl`` keeps this outline whatever
+the netlist's area, and the floorplan check holds the utilization within two
+points of 54%.
 
 Macros
 ------

@@ -24,25 +24,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline at 54% utilization, width 1.25 times height
-set utilization 0.54
-set aspect 1.25
+# outline fixed at rtl freeze: 54% utilization of the netlist of run P2, width 1.25 times height. the netlist's own
+# area now only sets the utilization, which the floorplan check holds within two points of 54%
+set die_width 270.000
+set die_height 216.000
 set margin 2.16
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect * h - 2 margin) * (h - 2 margin) = core area, solved for the die height h
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
 # an even row count keeps the die width on the 1 nm grid
-set rows [expr {2 * int(ceil(($die_height - 2.0 * $margin) / $row_height / 2.0))}]
+set rows [expr {2 * int(floor(($die_height - 2.0 * $margin) / $row_height / 2.0 + 1e-9))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {$aspect * $die_height}]
-set sites [expr {int(floor(($die_width - 2.0 * $margin) / $site_width))}]
+set sites [expr {int(floor(($die_width - 2.0 * $margin) / $site_width + 1e-9))}]
 set core_width [expr {$sites * $site_width}]
 
 set core_left $margin
