@@ -62,6 +62,10 @@ for {set round 0} {$round < 4} {incr round} {
   set added 0
   foreach leaf $leaves range $ranges {
     if {[lindex $range 0] >= $latest - $window} continue
+
+    # a leaf whose own sinks spread wider than the window is left alone once its latest sink lies within 30 ps of the
+    # latest, since a delay buffer of 25 to 30 ps there would only move the latest sink, round after round
+    if {[lindex $range 1] > $latest - 30} continue
     set driver [[lindex $leaf 0] getFirstOutput]
     set inst [$driver getInst]
     set clock_pin ""
