@@ -20,7 +20,7 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# the cones read by the units whose endpoints came within 100 ps of the period in release 1.0 are mapped for delay,
+# the cones read by the units with the most endpoints within 100 ps of the period in release 1.0 are mapped for delay,
 # the rest for area (doc/floorplan.rst)
 export SYNTH_SCRIPT = $(SRR_HOME)/flow/synth.tcl
 export SYNTH_AREA_SCRIPT = $(SRR_HOME)/flow/abc_area.script
