@@ -64,6 +64,43 @@ cell-classes:
 
 .PHONY: cell-classes
 
+# the tables of runs/baseline.rst: hold buffers by endpoint with the port registers' clock offsets, repaired nets by kind,
+# setup slack by unit after placement and on the routed block, and sign-off's workload power by class and macro
+BASELINE_OUT ?= build/baseline
+BASELINE_SIGNOFF ?= build/signoff/srr
+
+baseline: baseline-hold baseline-repair baseline-slack baseline-power
+
+baseline-hold:
+	mkdir -p $(BASELINE_OUT)
+	for corner in SS TT FF; do \
+	  BASELINE_ODB=$(FINAL_RESULTS)/6_final.odb BASELINE_SPEF=$(FINAL_RESULTS)/6_final.spef BASELINE_CORNER=$$corner \
+	    BASELINE_REPORT=$(BASELINE_OUT)/hold_$$corner.txt SRR_HOME=$(CURDIR) \
+	    openroad -exit -no_splash -threads 1 scripts/baseline_hold.tcl > $(BASELINE_OUT)/hold_$$corner.log 2>&1 || exit 1; \
+	done
+	BASELINE_HOLD="$(foreach corner,SS TT FF,$(BASELINE_OUT)/hold_$(corner).txt)" BASELINE_REPORT=$(BASELINE_OUT)/hold.txt \
+	  $(PYTHON) scripts/baseline_ports.py
+
+baseline-repair:
+	mkdir -p $(BASELINE_OUT)
+	BASELINE_ODB=$(FINAL_RESULTS)/6_final.odb BASELINE_REPORT=$(BASELINE_OUT)/repair.txt \
+	  openroad -exit -no_splash -threads 1 scripts/baseline_repair.tcl > $(BASELINE_OUT)/repair.log 2>&1
+
+baseline-slack:
+	mkdir -p $(BASELINE_OUT)
+	BASELINE_STAGE=placed BASELINE_ODB=$(FLOW_RESULTS)/3_place.odb BASELINE_REPORT=$(BASELINE_OUT)/slack_placed.txt \
+	  SRR_HOME=$(CURDIR) openroad -exit -no_splash -threads 1 scripts/baseline_slack.tcl > $(BASELINE_OUT)/slack_placed.log 2>&1
+	BASELINE_STAGE=routed BASELINE_ODB=$(FINAL_RESULTS)/6_final.odb BASELINE_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  BASELINE_REPORT=$(BASELINE_OUT)/slack_routed.txt SRR_HOME=$(CURDIR) \
+	  openroad -exit -no_splash -threads 1 scripts/baseline_slack.tcl > $(BASELINE_OUT)/slack_routed.log 2>&1
+
+baseline-power:
+	mkdir -p $(BASELINE_OUT)
+	BASELINE_SIGNOFF=$(BASELINE_SIGNOFF) BASELINE_CONFIG=signoff/srr.toml BASELINE_REPORT=$(BASELINE_OUT)/power.txt \
+	  $(PYTHON) scripts/baseline_power.py
+
+.PHONY: baseline baseline-hold baseline-repair baseline-slack baseline-power
+
 # the clock tree script must fail on a database without a tree and on one whose sram clock pins are moved to the root
 clock-tree-fault:
 	mkdir -p build/clock_tree_fault
