@@ -45,27 +45,55 @@ foreach root $roots {
   }
 }
 
-set index 0
-for {set round 0} {$round < 4} {incr round} {
+proc leaf_ranges {leaves} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set ranges {}
+  return [lmap leaf $leaves {sink_range [lindex $leaf 1]}]
+}
+
+# a buffer adds 25 to 70 ps, so one on a leaf that spreads wider than the window can carry that leaf past the latest
+# sink, round after round. A buffer that moves its leaf past the latest sink of the tree as built is taken out again
+# in the next round, and its leaf is left as it is
+set index 0
+set kept 0
+set added {}
+set settled {}
+for {set round 0} {1} {incr round} {
+  set ranges [leaf_ranges $leaves]
+  if {$round > 0} {
+    set undone 0
+    foreach leaf $leaves range $ranges {
+      set name [[lindex $leaf 0] getName]
+      if {![dict exists $added $name] || [lindex $range 1] <= $limit + 2.0} continue
+      lassign [dict get $added $name] buffer clock_pin net new_net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      dict set settled $name 1
+      incr undone
+    }
+    incr kept [expr {[dict size $added] - $undone}]
+    if {$undone} {
+      puts "round $round: $undone delay buffers taken out again"
+      set ranges [leaf_ranges $leaves]
+    }
+  }
+
   set latest 0
   set earliest 1e9
-  foreach leaf $leaves {
-    set range [sink_range [lindex $leaf 1]]
-    lappend ranges $range
+  foreach range $ranges {
     if {[lindex $range 1] > $latest} { set latest [lindex $range 1] }
     if {[lindex $range 0] < $earliest} { set earliest [lindex $range 0] }
   }
+  if {$round == 0} { set limit $latest }
   puts [format "round %d: %d leaves, sinks from %.1f to %.1f ps" $round [llength $leaves] $earliest $latest]
-  set added 0
+  if {$round == 4} break
+
+  set added {}
   foreach leaf $leaves range $ranges {
     if {[lindex $range 0] >= $latest - $window} continue
-
-    # a leaf whose own sinks spread wider than the window is left alone once its latest sink lies within 30 ps of the
-    # latest, since a delay buffer of 25 to 30 ps there would only move the latest sink, round after round
-    if {[lindex $range 1] > $latest - 30} continue
+    if {[dict exists $settled [[lindex $leaf 0] getName]]} continue
     set driver [[lindex $leaf 0] getFirstOutput]
     set inst [$driver getInst]
     set clock_pin ""
@@ -84,9 +112,9 @@ for {set round 0} {$round < 4} {incr round} {
     $clock_pin connect $new_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
+    dict set added [[lindex $leaf 0] getName] [list $buffer $clock_pin $net $new_net]
     incr index
-    incr added
   }
-  if {$added == 0} break
+  if {[dict size $added] == 0} break
 }
-puts "delay buffers in the clock tree: $index"
+puts "delay buffers in the clock tree: $kept"
