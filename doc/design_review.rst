@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work. The
 reviewers worked concrete cases through it and reported only faults that they
-could show. A second reading of the plan added R13 to R17. Each finding below has
+could show. A second reading of the plan added R13 to R17, and a reading of the
+release 1.1 plan (area and power recovery) added R18 to R22. The macro clock
+gates came into that plan afterwards, and a reading of the gates alone, with
+the first trials of their tree stage, added R23 and R24. Each finding below has
 its failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench. A fault named in the last column is a patch in tests/faults that
@@ -185,3 +188,75 @@ then fail. The model self-test is ``make model-check``.
        sticky status bit.
      - ``test=headers`` with two bad 1-RB headers back to back. Fault
        ``event_toggle_per_pulse`` fails ``test=headers``
+   * - R18
+     - Input and output port registers on one early leaf. Input hold launches
+       on the reference register's early clock and captures on the port
+       register's late clock, so 5% OCV on the unshared tree adds 15 to 30 ps,
+       and output registers on the same leaf keep only their clock to output
+       (35 to 40 ps at FF) against the lead, which leaves echo and tready hold
+       near 0 ps at FF.
+     - high
+     - Separate leaves. Input registers followed by logic (codeword, APB and
+       stall inputs) get a stated lead, checked at SS, TT and FF inside the
+       45.2 ps window. Output registers stay at or after the mean.
+     - ``make baseline-hold`` lists every port register's offset from the
+       reference register at SS, TT and FF, and sign-off's port hold slacks in
+       both modes. The separate leaves are not built yet, so the port
+       registers keep the tree builder's leaves
+   * - R19
+     - The channel write register drives wd_in of both banks directly, and the
+       grid port register feeds the skid entries. Launched early, they need
+       about 33 ps more SRAM or register hold, about three HB4xp67 on each of
+       256 nets, more than the pin buffers saved.
+     - high
+     - Registers that drive macro pins or plain copies keep their relation to
+       their load's clock.
+     - SRAM input and port register hold buffers counted by endpoint
+       (``make baseline-hold``, ``make cell-classes``) before and after
+   * - R20
+     - The lanes' product trees carry the worst setup path (H beat register
+       through the H broadcast into a lane's first sum register). Mapped for
+       area they lose tens of picoseconds, bought back with SLVT and upsizing.
+     - high
+     - Area mapping only for cones chosen by their endpoint slack against a
+       stated threshold, with the lanes and the H broadcast mapped for delay.
+       The present flow maps every cone for delay, since the only split that
+       saved cells left the unload's digit counter 41 ps short after the tree.
+     - setup at SS by unit after placement and after the ECO
+       (``make baseline-slack``), the tree stage's setup repair log
+       (``runs/recovery.rst``), SLVT share in the floorplan check and
+       sign-off's setup slack
+   * - R21
+     - Repair at the library's limits saves nothing, since the 3,695 repair
+       buffers already sit at the Liberty limits. scan_en's 144 buffers come
+       after synthesis, so synthesis cannot keep a planned tree on it.
+     - medium
+     - Savings are counted only from replanned nets. The scan_en tree is
+       built in the scan insertion script.
+     - repaired nets by kind (``make baseline-repair``) for release 1.0 and the
+       present block, and the scan_en tree class of ``make cell-classes``
+   * - R22
+     - Hold was repaired at SS and FF only, and release 1.0 ended at +8.6 ps at
+       TT in both modes. With fewer hold buffers and moved leaves, a TT miss
+       would appear only at sign-off.
+     - medium
+     - Hold repair after the tree, after global routing and in the ECO stage
+       covers TT as well (``CORNERS`` in ``flow/config.mk``).
+     - sign-off's hold slack at TT in both modes, and the ECO log per corner
+   * - R23
+     - Balancing ran away once the macro gates were fed from higher tree levels.
+       In trial T4 the latest sink at SS rose from 380.6 to 489.8 ps over four
+       rounds, with 890 delay buffers against 346 in release 1.0, so insertion
+       delay and skew would miss 350 and 80 ps.
+     - high
+     - Balancing leaves a leaf alone once its latest sink lies within 30 ps of
+       the latest, so that a leaf wider than the window cannot carry the latest
+       sink with it.
+     - the balance rounds in the clock tree log (``runs/recovery.rst``), and
+       ``make clock-tree`` at SS and FF on the routed block
+   * - R24
+     - The clock tree section of the floorplan chapter and the SRAM clock fault
+       still described a buffer beside each macro clock pin.
+     - low
+     - Both describe the macro's clock gate.
+     - reading of ``doc/floorplan.rst``

@@ -221,13 +221,19 @@ buffers and the default clusters gave about 400 ps of insertion at SS on the
 placed design, over the 350 ps limit, and the SLVT tree gives about 330 ps.
 The roughly 600 clock buffers count toward the SLVT share.
 
-The seven macro clock pins are taken off the net before the tree is built,
-because the builder would otherwise give them a macro tree of their own that
-is balanced only coarsely against the flops. Once the tree exists, each pin
-gets a buffer of its own just outside the macro edge, fed from the net one
-level above the register leaf nearest the pin (``flow/cts_sram.tcl``). The
-extra stage and the long wire to the pin together come close to a leaf's own
-delay.
+Each macro is clocked through a clock gate of its own, enabled by its chip
+enable. The seven gates' clock pins are taken off the net before the tree is
+built, because the builder would otherwise put each gate in a leaf cluster,
+and the gate's delay would then clock the macro after its flops
+(``flow/cts_pre.tcl``). Once the tree exists, each gate is placed just outside
+the macro edge beside the clock pin and fed from the tree above the register
+leaf nearest the pin (``flow/cts_sram.tcl``). The level is measured at SS: the
+lowest level whose edge reaches the pin no later than that leaf's registers,
+since the long wire to a far pin and the gate's delay can otherwise make the
+macro the latest sink, to which every other leaf is then balanced. The gate of
+the netlist (ICGx2, LVT) drove the 25 fF clock pin with a slew of 121 ps and
+80 ps of delay at SS, so each macro gate becomes ICGx8DC in SLVT (30 ps of slew
+and 32 ps of delay).
 
 The builder leaves a few registers on nets whose buffer is 60 um and more
 away, where the clock slew at typical reaches 58 ps against its limit of
@@ -258,8 +264,10 @@ Repair and ECO
 --------------
 
 Setup is repaired after placement, after the tree and after global routing,
-and hold after the tree and after global routing, each time at SS and FF
-together with a hold margin of 10 ps. The flow times only the functional
+and hold after the tree and after global routing, each time at SS, TT and FF
+together with a hold margin of 10 ps. TT is among the repair corners because
+sign-off judges hold there too, and release 1.0 ended at +8.6 ps at TT on
+paths that no step had repaired at that corner. The flow times only the functional
 constraints, with scan_en left free so that the scan paths get hold repair.
 
 The platform bars every cell with ``xp`` in its name, the delay cells HB1xp67
@@ -368,6 +376,20 @@ the M7 straps take about 6% of its tracks. Cells added after the grid (port buff
 repair and scan cells) are joined to VDD and VSS by the grid's own connection
 rules after detailed placement.
 
+Synthesis
+---------
+
+Every cone is mapped for delay by the flow's ABC script. A split that mapped
+for area every cone outside those that the lanes, the butterflies and the
+twiddle multiply read (the units with the most endpoints within 100 ps of the
+period after the ECO of release 1.0) saved 523 cells and 192 um² at
+synthesis, but left the unload's digit counter 41 ps short of the period after
+the tree, where repair could not close it. A split that also kept the
+unload, pass control, schedule, twiddle, buffer ports and sequencer for delay
+(the units whose worst endpoint after placement in release 1.0 lay within
+10 ps of the period) gave 1,673 more cells than the full delay mapping. The
+records are in ``runs/recovery.rst``.
+
 Placement
 ---------
 
@@ -392,6 +414,25 @@ flop of that clock so that the tree clocks it from that flop's leaf. Each
 chain starts at a port buffer on scan_in and ends in an AND gate with scan_en
 and a port buffer on scan_out, so scan_out is low in the functional mode. SDFHx1 has only an inverted output, so
 every chain inverts at each flop.
+
+The stitching also builds the scan_en tree. The enable pins (scan flops, clock
+gates and scan_out gates) are split by location into clusters of at most 96
+pins with a bound on their wire, each cluster gets a BUFx12f, and levels of at
+most 16 join them up to the port buffer. The placer's repair had put 144
+buffers on the enable net in release 1.0, and the planned tree has about 90.
+
+Chains stitched before the tree pass between flops on different leaves at
+about 3,000 places, and each such QN to SI path needs hold buffers for the
+skew between its leaves. After the tree is balanced, ``flow/scan_reorder.tcl``
+therefore takes every chain apart and stitches the scan flops again by leaf:
+the leaves of clk_core and then those of pclk follow a serpentine over columns
+30 um wide by the centre of their flops, and the flops of a leaf follow by
+nearest neighbour. The order is cut into the same eight chain lengths, a
+lockup latch is placed again only where a chain passes from clk_core to pclk,
+and the scan_in buffers, scan_out gates and scan_out buffers move toward the
+new ends of their chains. On the placement of run T2 the leaf crossings fell
+from 2,997 to 238, and the hold endpoints that the repair after the tree found
+from 2,828 to 1,352.
 
 Checks
 ------

@@ -20,12 +20,6 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# the cones read by the units with the most endpoints within 100 ps of the period in release 1.0 are mapped for delay,
-# the rest for area (doc/floorplan.rst)
-export SYNTH_SCRIPT = $(SRR_HOME)/flow/synth.tcl
-export SYNTH_AREA_SCRIPT = $(SRR_HOME)/flow/abc_area.script
-export SYNTH_DELAY_UNITS = gen_lane* u_dft.u_bfly u_dft.u_twmul
-
 # yosys maps every flop to DFFHQx4 unless it is barred, and that cell has no scan twin
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 

@@ -1,4 +1,4 @@
-# deliberate test bug: one sram clock pin moved from its buffer to the clock root, far ahead of the flops
+# deliberate test bug: one sram clock pin moved from its clock gate to the clock root, far ahead of the flops
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 set pin [[$block findInst u_dft.u_b0.u_ram] findITerm clk]

@@ -1,0 +1,105 @@
+Area and power recovery runs
+============================
+
+These runs carry the changes of the release 1.1 plan from the release 1.0
+flow toward a full run. T2 to T5 stop at the clock tree and judge one change
+each. Figures are the flow's own, at SS with placement parasitics and the
+clock wires at M5's resistance, unless a line says otherwise.
+
+T2: macro clock gates behind ICGx2
+----------------------------------
+
+T2 placed the RTL with a clock gate in each SRAM wrapper, enabled by the
+macro's chip enable, and repaired hold at SS, TT and FF. The tree stage fed
+each gate, as it had fed the SRAM clock buffers of release 1.0, from the net
+one level above the register leaf nearest the pin. The gate of the netlist is
+ICGx2 in LVT, and the 25 fF macro clock pin loaded it to 121 ps of slew and
+80 ps of delay at SS::
+
+  1   25.7  161.3   75.1  441.6 ^ u_chan.u_ch0.u_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+            121.2    3.8  445.4 ^ u_chan.u_ch0.u_ram/clk (fakeram7_256x256)
+
+The macros became the latest sinks, and balancing chased them in every round
+(sinks from 263.7 to 423.6 ps in round 0, to 453.6 ps in round 3) with 850
+delay buffers, against 346 in release 1.0. With ICGx8DC in SLVT on the same
+database the pin saw 30 ps of slew and the gate 32 ps of delay, and the tree
+stage now swaps each macro gate to it. Fed one level above the nearest leaf
+(run T2 again), the far buffers B0 to B2 still arrived 20 to 30 ps after the
+latest register and the latest sink stood at 381.5 ps, against 349.4 ps in
+release 1.0.
+
+On T2's placement the scan chains reordered by leaf took the leaf crossings
+from 2,997 to 238, the hold endpoints that the repair after the tree found from
+2,828 to 1,352, and the hold buffers after that repair from 2,708 to 1,348.
+The planned scan_en tree replaced 148 buffers of the placer's repair by 88.
+
+T3: gates fed from the measured level
+-------------------------------------
+
+T3 rebuilt T2's tree with each gate fed from the lowest level whose edge
+reaches the macro pin no later than the nearest leaf's registers, measured at
+SS. Every gate took the level two above its leaf, and the macros arrived 8 to
+40 ps before those registers (B0 309.5 ps against 317.4 ps). Balancing kept
+the latest sink at 376.4 ps after its first round (244 delay buffers). T3 was
+stopped during hold repair, where the worst endpoint, a scan input of the
+butterflies that the chains of T3 did not yet reorder, stayed at −23.2 ps
+through 1,800 buffers.
+
+T4: all changes, outline moved
+------------------------------
+
+T4 took every change from synthesis on: the area mapping outside the delay
+cones, the macro gates, the planned scan_en tree, the chains reordered by leaf
+and hold at TT. Synthesis gave 53,421 cells that enter the floorplan, against
+53,944 in T2, and setup after placement was −5.5 ps (TNS −33.5 ps) against
+−4.6 ps (−36.6 ps) in release 1.0. Two faults showed:
+
+- The floorplan derived the outline from the netlist's area, so the smaller
+  netlist moved the die to 269.325 x 215.460 um, off the outline that the
+  locked limits fix. The floorplan script now keeps 270.0 x 216.0 um, and the
+  utilization at the floorplan is 53.7%.
+- Balancing ran away: sinks from 229.3 to 380.6 ps in round 0, then latest
+  sinks of 393.2, 441.5 and 489.8 ps, with 890 delay buffers and hold at
+  −185.6 ps before repair.
+
+R5 and R6: balancing and the area mapping
+------------------------------------------
+
+Run R5 was ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+f42d846 (T4's changes with the outline fixed and a balancing rule that left a
+leaf alone once its latest sink lay within 30 ps of the latest). Its
+floorplan kept 270.0 x 216.0 um at 53.7%, and setup after placement was
+−6.7 ps (TNS −31.3 ps). Its tree still raised the latest sink from 309.6 ps in
+round 0 to 316.7, 340.8 and 365.0 ps, with 528 delay buffers, because a delay
+buffer adds 25 to 70 ps, not the 25 to 30 ps that the rule assumed. R5 was
+stopped in its tree stage.
+
+Run R6 continued R5's clone from the tree stage at 46782d1, whose rule takes
+a delay buffer out again in the next round when it carried its leaf past the
+latest sink of the tree as built::
+
+  round 0: 232 leaves, sinks from 236.4 to 309.6 ps
+  round 1: 3 delay buffers taken out again
+  round 1: 232 leaves, sinks from 258.1 to 309.6 ps
+  round 2: 232 leaves, sinks from 259.0 to 330.1 ps
+  round 3: 232 leaves, sinks from 270.8 to 330.1 ps
+  round 4: 232 leaves, sinks from 285.1 to 330.1 ps
+  delay buffers in the clock tree: 216
+
+The latest sink still rose by 20.5 ps in round 2, on a leaf that took no
+buffer of its own. The rule checked only the buffered leaf, while a buffer
+ahead of a leaf whose net also feeds a clock gate or a far-register buffer
+delays the leaves below it as well.
+
+Setup before the repair after the tree was −93.0 ps, against −58.6 ps in
+release 1.0, and the repair stopped improving at −41.2 ps on the unload's
+digit counter (``u_dft.u_unload.digits[16]``), a unit that the split mapped
+for area::
+
+   2400* |       9 |     120 |       79 |      0 |    49 |    +0.0% |  -41.224 |    -8759.5 |    -1610.5 |    154 | u_dft.u_unload.digits\[16\]$_SDFFE_PP0P_/D
+
+R6 was stopped there, and the area mapping was taken out of the flow. A second
+split that also kept for delay every unit whose worst endpoint after placement
+in release 1.0 lay within 10 ps of the period (unload, pass control, schedule,
+twiddle, buffer ports and sequencer) gave 55,617 cells at synthesis that enter
+the floorplan, 1,673 more than the full delay mapping, and was not placed.
