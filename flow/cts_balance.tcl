@@ -41,7 +41,9 @@ foreach inst [$block getInsts] {
 foreach root $roots {
   foreach net [clock_tree_nets $root] {
     set sinks [leaf_sinks $net]
-    if {[llength $sinks]} { lappend leaves [list $net $sinks] }
+    if {![llength $sinks]} continue
+    set iterms [lmap pin $sinks {sta::sta_to_db_pin $pin}]
+    lappend leaves [list $net $sinks [$net getName] $iterms]
   }
 }
 
@@ -51,9 +53,19 @@ proc leaf_ranges {leaves} {
   return [lmap leaf $leaves {sink_range [lindex $leaf 1]}]
 }
 
-# a buffer adds 25 to 70 ps, so one on a leaf that spreads wider than the window can carry that leaf past the latest
-# sink, round after round. A buffer that moves its leaf past the latest sink of the tree as built is taken out again
-# in the next round, and its leaf is left as it is
+# the clock input of a tree cell, the pin that a delay buffer goes ahead of
+proc clock_input {inst} {
+  set clock_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_pin $iterm }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set clock_pin $iterm }
+  }
+  return $clock_pin
+}
+
+# a buffer adds 25 to 70 ps, so one on a leaf that spreads wider than the window can carry the leaf past the latest
+# sink, round after round. A buffer of the last round that lies on the way to any leaf now past the latest sink of
+# the tree as built is taken out again, and its leaf is left as it is
 set index 0
 set kept 0
 set added {}
@@ -61,18 +73,33 @@ set settled {}
 for {set round 0} {1} {incr round} {
   set ranges [leaf_ranges $leaves]
   if {$round > 0} {
-    set undone 0
+    set undone {}
     foreach leaf $leaves range $ranges {
-      set name [[lindex $leaf 0] getName]
-      if {![dict exists $added $name] || [lindex $range 1] <= $limit + 2.0} continue
-      lassign [dict get $added $name] buffer clock_pin net new_net
-      $clock_pin disconnect
-      $clock_pin connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $new_net
-      dict set settled $name 1
-      incr undone
+      if {[lindex $range 1] <= $limit + 2.0} continue
+      set net [[lindex [lindex $leaf 3] 0] getNet]
+      while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[dict exists $added $name] && $name ni $undone} {
+          lassign [dict get $added $name] leaf_name net_before new_net
+          foreach iterm [$new_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $net_before
+          }
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $new_net
+          dict set settled $leaf_name 1
+          lappend undone $name
+          set net $net_before
+          continue
+        }
+        set clock_pin [clock_input $inst]
+        if {$clock_pin eq ""} break
+        set net [$clock_pin getNet]
+      }
     }
+    set undone [llength $undone]
     incr kept [expr {[dict size $added] - $undone}]
     if {$undone} {
       puts "round $round: $undone delay buffers taken out again"
@@ -93,26 +120,40 @@ for {set round 0} {1} {incr round} {
   set added {}
   foreach leaf $leaves range $ranges {
     if {[lindex $range 0] >= $latest - $window} continue
-    if {[dict exists $settled [[lindex $leaf 0] getName]]} continue
-    set driver [[lindex $leaf 0] getFirstOutput]
-    set inst [$driver getInst]
-    set clock_pin ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_pin $iterm }
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set clock_pin $iterm }
+    if {[dict exists $settled [lindex $leaf 2]]} continue
+
+    # a buffer goes ahead of the leaf's driver, so that the driver still drives the sinks. Where the leaf's net also
+    # feeds the clock pins of gates or far-register buffers, it takes the leaf's own sinks instead, as a copy of the
+    # driver, and leaves the rest of the net on the earlier edge
+    set sink_net [[lindex [lindex $leaf 3] 0] getNet]
+    set driver [[$sink_net getFirstOutput] getInst]
+    set nested [expr {[llength [$sink_net getITerms]] > [llength [lindex $leaf 3]] + 1}]
+    if {$nested} {
+      set master [expr {[string match BUF* [[$driver getMaster] getName]] ? [$driver getMaster] : $delay_master}]
+      set loads [lindex $leaf 3]
+      set net_before $sink_net
+    } else {
+      set master $delay_master
+      set clock_pin [clock_input $driver]
+      set loads [list $clock_pin]
+      set net_before [$clock_pin getNet]
     }
-    set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$index]
-    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block $master clkbuf_delay_$index]
+    lassign [$driver getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set new_net [odb::dbNet_create $block clknet_delay_$index]
     $new_net setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $new_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    dict set added [[lindex $leaf 0] getName] [list $buffer $clock_pin $net $new_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] eq "INPUT"} { [$buffer findITerm [$mterm getName]] connect $net_before }
+      if {[$mterm getIoType] eq "OUTPUT"} { [$buffer findITerm [$mterm getName]] connect $new_net }
+    }
+    dict set added clkbuf_delay_$index [list [lindex $leaf 2] $net_before $new_net]
     incr index
   }
   if {[dict size $added] == 0} break
