@@ -15,39 +15,61 @@ run T1, whose database gave the table; R3 rebuilt it from the same inputs).
    * - class
      - R2
      - R3
+     - R7, before the ECO
    * - logic (synthesized gates, clock gates, synchronizers)
      - 47,175
      - 47,175
+     - 47,409
    * - registers (scan flops)
+     - 6,224
      - 6,224
      - 6,224
    * - tie cells
      - 12
      - 12
+     - 12
    * - lockup latch
      - 1
      - 1
+     - 1
+   * - scan_en tree
+     - (in repair)
+     - (in repair)
+     - 89
    * - port buffers (inputs, outputs, scan ports)
+     - 617
      - 617
      - 617
    * - slew, capacitance and fanout repair
      - 3,687
      - 3,695
+     - 2,992
    * - setup repair
      - 275
      - 323
+     - 169
    * - clock tree: buffers / balancing delay buffers / balancing loads
      - 311 / 113 / 141
      - 313 / 346 / 155
+     - 307 / 346 / 112
    * - hold buffers: register data inputs / scan inputs / SRAM inputs / crossings
      - 4,686 / 2,658 / 451 / 71
      - 1,549 / 1,420 / 96 / 31
+     - 1,125 / 104 / 2 / 0
    * - standard cells, sign-off's count
      - 66,422
      - 61,957
+     - 59,509
    * - taps and end caps
      - 8,018
      - 8,018
+     - 8,018
+
+R7 is a development run of release 1.1 whose ECO stage stopped
+(``runs/recovery.rst``), so its column counts the routed block before the ECO,
+whose hold session had added or resized 308 cells when its route stopped. Its logic includes the seven macro clock
+gates, and its scan_en buffers are the planned tree of the stitching, where
+R2 and R3 count the placer's 144 among the repair buffers.
 
 Synthesis gives 58,492 cells, of which 5,090 are buffers that the floorplan
 stage removes, so 53,411 logic cells, registers and ties enter placement. The

@@ -103,3 +103,82 @@ split that also kept for delay every unit whose worst endpoint after placement
 in release 1.0 lay within 10 ps of the period (unload, pass control, schedule,
 twiddle, buffer ports and sequencer) gave 55,617 cells at synthesis that enter
 the floorplan, 1,673 more than the full delay mapping, and was not placed.
+
+T7: delay buffers on a leaf's own sinks
+---------------------------------------
+
+T7 rebuilt R6's tree with the present balancing. Where a leaf's net also feeds
+the clock pins of gates or far-register buffers, its delay buffer, a copy of
+the leaf's driver, takes only the leaf's own sinks, so that the leaves below
+keep their edge. Any buffer of the last round on the way to a leaf past the
+latest sink of the tree as built is taken out again::
+
+  round 0: 232 leaves, sinks from 236.4 to 309.6 ps
+  round 1: 232 leaves, sinks from 258.1 to 309.6 ps
+  round 2: 232 leaves, sinks from 259.0 to 309.6 ps
+  round 3: 232 leaves, sinks from 264.7 to 309.6 ps
+  delay buffers in the clock tree: 69
+
+The latest sink stayed where the tree builder left it, 20.5 ps below R6's and
+40 ps below release 1.0's, and every leaf ended within the 45 ps window with
+69 delay buffers. T7 was stopped in the setup repair after the tree, which on
+R6's area-mapped placement stood at −44.6 ps. A run before it (T6) took out
+buffers along the whole way up but still put every buffer ahead of the
+leaf's driver. It took out 4 buffers in round 1, among them that of the leaf
+with the earliest sink, which then stayed at 236.4 ps, 73 ps before the
+latest.
+
+R7: development run to the ECO stage
+------------------------------------
+
+R7 was ``make signoff SIGNOFF_ARGS=--record`` on eight threads from a clean
+clone of 1ba3d92 (every cone mapped for delay again). It was stopped in
+placement once T7 had shown the newer balancing, and continued from there at
+3f627e7, which changes only ``flow/cts_balance.tcl``. The layout step passed
+(4,465 s from the restart). The ECO stage failed in its detailed route, as the
+router found no access point on a pin of a net that the stage had not
+touched::
+
+  [ERROR DRT-1231] Pin u_dft.u_twiddle.fold_index\[1\]$_DFF_P_/D does not have access point
+  Error: eco.tcl, 42 DRT-1231
+
+Every later step needs the ECO's block, so the views, the checks of the
+routed block, the netlist simulations and the sign-off run did not run
+(``2 passed, 11 failed``). The figures below come from the routed block before
+the ECO (``base/6_final.odb`` with its SPEF), read by ``make cell-classes``,
+``make clock-tree`` and the flow's final report.
+
+============================================  ===============  =====================
+figure                                        release 1.0, R3  R7, before the ECO
+============================================  ===============  =====================
+setup after placement, SS                     −4.6 ps          −2.4 ps
+setup and hold after the tree                 −1.6 / −0.2 ps   −0.1 / +4.8 ps
+setup after routing, SS, before the ECO       −6.7 ps          −17.7 ps
+setup after the ECO's setup session           +10.9 ps         +10.4 ps
+hold before the ECO, shift / func             not recorded     −134.3 / −0.9 ps
+insertion delay and skew, SS                  322.9 / 68.4 ps  307.0 / 64.3 ps
+insertion delay and skew, FF                  248.8 / 63.7 ps  232.2 / 65.2 ps
+balancing delay buffers                       346              346
+standard cells placed                         61,957           59,509
+hold buffers                                  3,096            1,231
+hold buffers on scan inputs                   1,420            104
+slew, capacitance and fanout repair           3,695            2,992
+============================================  ===============  =====================
+
+The R3 column before the ECO is that of T1, whose layout R3 rebuilt. The
+ECO's setup session did run in R7 and brought setup from −17.7 ps to +10.4 ps
+before the hold session failed. R7's balancing ended with sinks from 293.3 to
+348.7 ps at placement parasitics: the leaves that took a copy of their driver
+in round 3 unloaded nets whose other leaves then came 9 ps earlier, and round 4
+was the last. The DRT-1231 stop is the trap that the flow notes give for an
+ECO route on a routed block, and the ECO stage does not yet recover from it.
+
+Sign-off's power check was run on the same block before the ECO
+(``signoff run signoff/srr.toml --only power,size,slack,clocks`` with the
+flow folder pointed at it), on the workload run and window of release 1.0. It
+passed with 28.58 mW from Liberty and the 27.0 mW SRAM estimate, 55.6 mW in
+all against 72.1 mW in R4. The seven macros draw 5.12 mW from Liberty in place
+of 21.76 mW: 0.14 mW for each channel bank, 0.75 to 1.21 mW for each working
+buffer and 0.93 mW for the twiddle table. The SRAM figures rest on the
+typical-only fakeram views and the specification's estimate, so they are
+estimates. The slack and clock checks of that run are not recorded here.

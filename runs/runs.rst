@@ -144,14 +144,98 @@ then.
      - 61,957
      - 8,339
      - 56,239
+   * - T2
+     - 3
+     - clock tree: macro clock gates, hold at TT
+     - −1.9 (after the tree)
+     - −6.0
+     - +4.3
+     -
+     -
+     - 58,731
+     -
+     -
+     -
+   * - T3
+     - 3
+     - clock tree on T2's placement, gates fed from the measured level; stopped in hold repair
+     -
+     -
+     - −23.2 (stopped)
+     -
+     -
+     - 58,731
+     -
+     -
+     -
+   * - T4
+     - 3
+     - clock tree with area mapping, leaf-ordered chains and scan_en tree; outline moved, balancing ran away
+     - −5.5 (placed)
+     - −33.5
+     - −185.6 (before repair)
+     -
+     -
+     - 57,970
+     -
+     -
+     - 55,947
+   * - R5
+     - 3
+     - make signoff from a clean clone of f42d846; stopped in the tree stage (balancing)
+     - −6.7 (placed)
+     - −31.3
+     -
+     -
+     -
+     - 57,970
+     -
+     -
+     - 56,239
+   * - R6
+     - 3
+     - R5's clone continued at 46782d1 from the tree; stopped in the setup repair after the tree
+     - −41.2 (after the tree)
+     - −8,760
+     -
+     -
+     -
+     - 57,970
+     -
+     -
+     - 56,239
+   * - T7
+     - 3
+     - clock tree on R6's placement, delay buffers on a leaf's own sinks; stopped in setup repair
+     - −44.6 (after the tree)
+     - −9,577
+     -
+     -
+     -
+     - 57,970
+     -
+     -
+     - 56,239
+   * - R7
+     - 3
+     - make signoff from a clean clone of 1ba3d92, continued at 3f627e7 from placement; routed, ECO stopped (DRT-1231)
+     - −17.7 (routed, SS, flow's report)
+     - −48.2
+     - −134.3 in shift mode (before the ECO)
+     - 0
+     - 0 (router)
+     - 58,731
+     - 59,509 (before the ECO)
+     -
+     - 56,239
 
 From P5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and overflow and DRC are the global router's and the kit's deck.
 Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
 runs are in sizing.rst (P1, P2), placement.rst (P3), clock_tree.rst (P4 and
-the tree of P5) and signoff.rst (P5, and the make signoff runs R1, R2, T1, R3 and
-R4). The cells of R3 by class are in cells.rst.
+the tree of P5), signoff.rst (P5, and the make signoff runs R1, R2, T1, R3 and
+R4) and recovery.rst (T2 to T7 and R5 to R7). The cells of R3 by class are in cells.rst.
 Cells placed from R1 on are sign-off's count. The placement picture of P3 is
 placed.png, and routed.png is the routed block of R3 from the flow's final
 report.

@@ -22,6 +22,61 @@ and so did `signoff run --release` on its build.
 Figures below are R3's unless another run is named (records in `runs/`, bench
 runs by their plusargs).
 
+## Release 1.1 in progress
+
+The main branch carries the first changes of release 1.1 (area and power
+recovery), with the function, outline, modes, clocks, port budgets and
+testbench of release 1.0. It is not signed off: the run that built it (R7)
+is a development run, not yet the clean release run, and several 1.1 targets
+are open (below). Release 1.0 stays buildable from f6febf5 with
+`make signoff`.
+
+- Each SRAM macro is clocked through a clock gate of its own, enabled by its
+  registered chip enable, so it sees an edge only in a cycle with an access.
+  The tree stage feeds each gate from the measured tree level and places it
+  beside the macro clock pin as ICGx8DC (SLVT).
+- Hold is repaired at TT as well as SS and FF, after the tree, after global
+  routing and in the ECO stage.
+- The scan chains are stitched again by clock leaf after the tree (about 240
+  leaf crossings in place of about 3,000), and scan_en gets a planned tree in
+  the stitching.
+- Clock balancing takes out a delay buffer that moved a leaf past the tree's
+  latest sink, and buffers only a leaf's own sinks where its net also feeds
+  gates or far-register buffers.
+- The floorplan keeps the frozen 270.0 x 216.0 um outline whatever the
+  netlist's area.
+- Area mapping of the cones off the critical units was tried and taken out
+  (`runs/recovery.rst`).
+
+<img src="runs/routed_r7.png" alt="srr routed, run R7 before the ECO stage" width="420">
+
+`runs/baseline.rst` holds the release 1.0 baseline tables (`make baseline`),
+and `runs/recovery.rst` the trial and development runs T2 to T7 and R5 to R7.
+
+Run R7, `make signoff SIGNOFF_ARGS=--record` from a clean clone (records in
+`runs/recovery.rst`), routed the block but stopped in the ECO stage, whose
+incremental detailed route met a pin without access point (DRT-1231). The
+views, the checks of the routed block and the sign-off run therefore did not
+run, and the committed views are still release 1.0's. Figures of R7's routed
+block before the ECO, against release 1.0:
+
+| figure | 1.1 target | R3 (1.0) | R7, before the ECO |
+|---|---|---|---|
+| workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 55.6 mW (macros 5.1 mW from Liberty, was 21.8) |
+| standard cells placed | ≤ 58,000 | 61,957 | 59,509 |
+| hold buffers / of them on scan inputs | | 3,096 / 1,420 | 1,231 / 104 |
+| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 307.0 / 64.3, 232.2 / 65.2 ps |
+| setup at SS after the ECO's setup session | ≥ +8 ps | +10.9 ps (T1) | +10.4 ps |
+
+Open for release 1.1: the ECO route's recovery from DRT-1231 and a full run
+through sign-off; the cell count (59,509 before the ECO against 58,000) and
+the cell area, which R7 did not measure; the input port registers on leaves of
+their own (R18), a wider balance window and unit clock gates, none of them
+built yet; the last balancing round of R7, which left sinks from 293.3 to
+348.7 ps at placement parasitics; and new views, integration notes and port
+timing table from a signed-off 1.1 block. The power figure rests on the
+typical-only fakeram views and the specification's SRAM estimate.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core setup, func, SS / TT / FF | WNS ≥ 0 at 904.2 ps | +10.6 / +149.8 / +220.0 ps | R3 |
