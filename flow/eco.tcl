@@ -39,10 +39,7 @@ set changed [eco_legalize $block $before]
 puts "cells added or resized: [llength $changed]"
 puts "nets routed again: [eco_unroute $block $changed]"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# detailed routing follows in sessions of its own (eco_route.tcl), so that a pin without access point can be
+# met by routing its net again from this database
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb

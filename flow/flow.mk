@@ -126,14 +126,29 @@ FLOW_MAKE_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow/eco.tcl flow/eco_lib.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_lib.tcl
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/srr/eco $(FLOW_WORK)/reports/asap7/srr/eco $(FLOW_WORK)/objects/asap7/srr/eco
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_setup.odb $(ECO_RESULTS)/6_eco_snapshot.tcl
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_setup.odb $(ECO_RESULTS)/6_eco_snapshot.tcl \
+	  $(ECO_RESULTS)/6_eco_placed.odb $(FLOW_WORK)/logs/asap7/srr/eco/6_0_eco_route_*.log
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco_setup
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
-	test -s $@
+	$(MAKE) --no-print-directory eco-route
+
+# detailed routing of the ECO, again after DRT-1231 (a pin without access point) with those pins' nets unrouted;
+# any other failure, or a fourth DRT-1231, stops it
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/srr/eco
+
+eco-route:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_LOGS)/6_0_eco_route_*.log
+	for try in 1 2 3 4; do \
+	  $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try && break; \
+	  grep -q "ERROR DRT-1231" $(ECO_LOGS)/6_0_eco_route_$$try.log || exit 1; \
+	done
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+
+.PHONY: eco-route
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE_ECO) do-6_report do-gds
