@@ -20,6 +20,11 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# register clock gates: a set of flip-flops with one clock and one enable gets a gate from this many flops up, since
+# below it the tree's extra sink and the gate's area outweigh the multiplexers that it saves
+export SYNTH_SCRIPT = $(SRR_HOME)/flow/synth.tcl
+export SRR_GATE_MIN_FLOPS ?= 8
+
 # yosys maps every flop to DFFHQx4 unless it is barred, and that cell has no scan twin
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 

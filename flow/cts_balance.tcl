@@ -18,6 +18,7 @@ proc sink_range {pins} {
     set arrivals [clock_arrivals $pin $::balance_corner]
     if {[dict exists $arrivals clk_core]} { lappend times [dict get $arrivals clk_core] }
   }
+  if {![llength $times]} { error "balance: no clk_core arrival at [get_full_name [lindex $pins 0]] and its leaf" }
   set times [lsort -real $times]
   return [list [lindex $times 0] [lindex $times end]]
 }
@@ -32,11 +33,17 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # west edge, so a narrow window also brings the mean arrival, from which port budgets count, close to them
 set window 45
 
-# leaves of clk_core, free and gated
+# leaves of clk_core, free and gated. A gate counts where its clock pin is on clk_core's tree, so that the APB
+# registers' gate on pclk stays out
 set leaves {}
-set roots [list [$block findNet clk_core]]
+set core_root [$block findNet clk_core]
+set roots [list $core_root]
+set core_nets {}
+foreach net [clock_tree_nets $core_root] { dict set core_nets [$net getName] 1 }
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend roots [[$inst findITerm GCLK] getNet] }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && [dict exists $core_nets [$clock_net getName]]} { lappend roots [[$inst findITerm GCLK] getNet] }
 }
 foreach root $roots {
   foreach net [clock_tree_nets $root] {

@@ -33,3 +33,35 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped for scan twins, [llength $kept] synchronizer first stages kept: $kept"
+
+# clock gates that synthesis added for enabled registers have their scan enable tied low: they go on scan_en too,
+# so that a gated register shifts whatever its enable
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable_pin [$inst findITerm SE]
+  set net [$enable_pin getNet]
+  if {$net eq "NULL"} { error "scan: [$inst getName]/SE is open" }
+  if {$net eq $scan_enable} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+  $enable_pin disconnect
+  $enable_pin connect $scan_enable
+  incr gates
+
+  # synthesis names a gate by number: it takes the name of its registers' module, as clock_gate_N there,
+  # so that reports and the power by unit find it
+  set module ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set register [lindex [split [[$iterm getInst] getName] "$"] 0]
+    set cut [string last . $register]
+    if {$cut > 0} { set module [string range $register 0 [expr {$cut - 1}]] }
+    break
+  }
+  if {$module eq ""} { error "scan: the registers of clock gate [$inst getName] have no module in their name" }
+  set number 0
+  while {[$block findInst $module.clock_gate_$number] ne "NULL"} { incr number }
+  $inst rename $module.clock_gate_$number
+}
+puts "scan: $gates register clock gates put on scan_en and named after their registers' module"

@@ -52,6 +52,18 @@ def cell_class(name, master):
     return next((label for matched, label in rules if matched), "logic")
 
 
+# the unit of a named cell, as make cell-classes finds it: the first level of its name, the second inside the dft engine
+def unit_of_name(name):
+    parts = name.replace("\\", "").split("$")[0].split(".")
+    if len(parts) < 2:
+        return ""
+    if parts[0].startswith("gen_lane"):
+        return "removal lanes"
+    if parts[0] == "u_dft":
+        return f"u_dft.{parts[1]}" if len(parts) > 2 else "u_dft"
+    return parts[0]
+
+
 for name in ("BASELINE_SIGNOFF", "BASELINE_CONFIG", "BASELINE_REPORT"):
     if not os.environ.get(name):
         fail(f"{name} is not set")
@@ -82,6 +94,7 @@ if not estimates:
 classes = {}
 macros = []
 cells = {}
+units = {}
 for name, master, internal, switching, leakage, total in rows:
     parts = [float(internal) * 1e3, float(switching) * 1e3, float(leakage) * 1e3]
     group = "macro" if master in estimates else group_of.get(name, "combinational")
@@ -93,6 +106,14 @@ for name, master, internal, switching, leakage, total in rows:
     label = cell_class(name, master)
     count, power, groups = cells.get(label, (0, 0.0, set()))
     cells[label] = (count + 1, power + sum(parts), groups | {group})
+    kind = 0 if re.match(r"(SDF|DFF)", master) else 2 if master.startswith("ICG") else None
+    if kind is not None:
+        unit = unit_of_name(name)
+        if not unit:
+            fail(f"the register or clock gate {name} has no unit in its name")
+        entry = units.setdefault(unit, [0, 0.0, 0, 0.0])
+        entry[kind] += 1
+        entry[kind + 1] += sum(parts)
 
 # what sign-off reported, to the hundredth of a milliwatt
 estimate_total = sum(estimate for _, _, _, estimate in macros)
@@ -126,6 +147,14 @@ body = []
 for label, (count, power, groups) in sorted(cells.items(), key=lambda item: -item[1][1]):
     body.append([label, count, f"{power:.2f}", ", ".join(sorted(groups))])
 text += [table(["cell class", "cells", "mW", "sign-off class"], body), ""]
+
+# registers and clock gates by unit; the tree's buffers, which no unit owns, stand in the cell classes above
+body = []
+for unit, (registers, register_power, gates, gate_power) in sorted(units.items(), key=lambda item: -item[1][1] - item[1][3]):
+    body.append([unit, registers, f"{register_power:.2f}", gates, f"{gate_power:.2f}", f"{register_power + gate_power:.2f}"])
+sums = [sum(entry[index] for entry in units.values()) for index in range(4)]
+body.append(["total", sums[0], f"{sums[1]:.2f}", sums[2], f"{sums[3]:.2f}", f"{sums[1] + sums[3]:.2f}"])
+text += [table(["unit", "registers", "register mW", "clock gates", "gate mW", "mW"], body), ""]
 with open(os.environ["BASELINE_REPORT"], "w") as file:
     file.write("\n".join(text))
 print(f"baseline_power: {total:.2f} mW, {run}, written to {os.environ['BASELINE_REPORT']}")
