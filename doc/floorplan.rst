@@ -211,8 +211,8 @@ at 0 the shift paths would receive no hold repair.
 Clock tree
 ----------
 
-The tree builder runs over the whole of clk_core, the nine clock gates and
-their branches included (``flow/cts_pre.tcl``, ``CTS_ARGS`` in
+The tree builder runs over the whole of clk_core, the nine clock gates of
+the RTL, the register gates of synthesis and their branches included (``flow/cts_pre.tcl``, ``CTS_ARGS`` in
 ``flow/config.mk``). Clock nets are estimated with the resistance of M5
 (19 ohm/um) in place of the platform's 51 ohm/um, and the upper half of the
 levels is routed with the builder's non-default rule. Buffers are BUFx16f in
@@ -389,6 +389,19 @@ unload, pass control, schedule, twiddle, buffer ports and sequencer for delay
 (the units whose worst endpoint after placement in release 1.0 lay within
 10 ps of the period) gave 1,673 more cells than the full delay mapping. The
 records are in ``runs/recovery.rst``.
+
+Registers are gated by synthesis (``flow/synth.tcl``). Ahead of flip-flop
+mapping, every set of eight or more flops on clk_core or pclk that share an
+enable is clocked through an ICGx2 whose enable is that enable, in place of a
+feedback multiplexer a bit (yosys ``clockgate``). Registers already behind one
+of the design's own gates (the stall gates, the transform ports, the unload)
+keep their multiplexers, so that no second gate adds its delay to the latest
+leaves. The gates' scan enables leave synthesis tied low; the scan swap after
+the floorplan puts them on scan_en, so every gated flop shifts, and names each
+gate ``clock_gate_N`` in the module of its registers. Balancing takes the
+gates on clk_core's tree as roots of gated branches, and the APB registers'
+gate on pclk stays out. In trial C1 this gave 44 gates and 53,380 synthesized
+cells against 58,738 (``runs/recovery.rst``); it has not yet been routed.
 
 Placement
 ---------

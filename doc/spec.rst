@@ -472,6 +472,12 @@ of the user then stays in the hold stage while the next user's passes run, and
 the straddling beat waits for the next user's first point (R3). The load and
 passes of the DFT do not stall.
 
+Registers that share an enable are clocked through a clock gate where eight
+or more of them share it and their clock is clk_core or pclk itself. A gated
+register sees an edge only in a cycle in which it loads, and keeps its value
+in between as it would behind its enable. In shift mode scan_en opens every
+gate, so every register shifts.
+
 grid_tready is driven from a register at the west edge. It drops within two
 cycles of echo_tready, and the grid skid buffer takes the beats in flight, so no
 beat is lost or repeated under any pattern of either tready.

@@ -182,3 +182,97 @@ of 21.76 mW: 0.14 mW for each channel bank, 0.75 to 1.21 mW for each working
 buffer and 0.93 mW for the twiddle table. The SRAM figures rest on the
 typical-only fakeram views and the specification's estimate, so they are
 estimates. The slack and clock checks of that run are not recorded here.
+
+R7, continued: ECO stage and sign-off (R7b)
+-------------------------------------------
+
+The ECO stage was changed to route in sessions of its own (``flow/eco.tcl``
+writes the legalized block, ``flow/eco_route.tcl`` routes it, and ``make
+eco-route`` routes again after DRT-1231 with the nets on the reported pins'
+cells unrouted, four attempts at most). The steps from ``eco`` on were then
+run on R7's routed block in R7's clone with that change (``scripts/ci.sh eco
+views clock-tree ... views-check-fault`` on eight threads, without
+``--record``). The first route stopped on the same pin as R7; the second
+unrouted 5 nets on that flop and ended with 0 violations (19 min 40 s). The
+ECO stage took 3,244 s in all. The run ended ``11 passed, 1 failed``: every
+own step passed, and the sign-off run failed.
+
+Sign-off on that block (``SIGNOFF FAIL srr: 25 passed; failed: rtl, slack,
+electrical, rebuilt, record``, 1,481 s):
+
+============================================  ===============  =====================  ================
+figure                                        release 1.0, R3  R7b, after the ECO     1.1 target
+============================================  ===============  =====================  ================
+workload power at TT (power check)            72.09 mW         55.59 mW               ≤ 60.0 mW
+standard cells placed (placement check)       61,957           59,747                 ≤ 58,000
+cell area (placement check)                   8,339.4 um2      8,157.8 um2            ≤ 8,100 um2
+setup WNS, func, SS                           +10.6 ps         −12.0 ps (2 endpoints) ≥ +8 ps
+hold WNS, SS / TT / FF (func and shift)       +10.2/+8.6/+9.0  +21.8 / +15.4 / +9.8   ≥ +8 ps each
+clock skew (clocks check) / latency, SS       not recorded     59.6 / 287.6 ps
+port registers from the mean, SS / TT / FF    37.4 ps (FF)     34.6 / 25.4 / 30.6 ps  ≤ 45.2 ps
+clock slew at TT                              46.2 ps          45.6 ps                ≤ 60 ps
+IR drop                                       2.38%            2.09%                  ≤ 3%
+insertion and skew, own script, SS            322.9 / 68.4 ps  307.3 / 64.2 ps        ≤ 350 / 80 ps
+insertion and skew, own script, FF            248.8 / 63.7 ps  232.4 / 65.1 ps        ≤ 350 / 80 ps
+hold buffers / on scan inputs                 3,096 / 1,420    1,469 / 115
+bench_symbol_cycles                           34,970           34,970                 unchanged
+============================================  ===============  =====================  ================
+
+The failures, as sign-off gives them:
+
+- ``slack``: setup at SS −12.0 ps from ``u_dft.u_pass.u_output.offset[1]``
+  to ``u_dft.u_pass.u_output.base[11]``, 2 of 13,262 endpoints. The ECO's
+  setup session had left +10.4 ps; its hold session then repaired shift mode
+  first (−134.3 ps), with the shift constraints' 10 ns period, and its buffers
+  are not judged against functional setup in that session.
+- ``electrical``: 4 pins over the 0.32 ns slew limit at FF by at most 0.6 ps
+  (``_084484_/B`` 0.3206 ns), in both modes.
+- ``rtl``: an error, not a verdict: ``nothing behind [[retimed]] changed in
+  the random cycles (u_dft.u_bfly.partial[113], ...); check the design's
+  clocks and each reset's level``. Release 1.0 passed this check. The
+  butterfly's retimed registers follow the working buffers' read data, whose
+  macros are now clocked through their gates; that the gates are the cause
+  has not been shown.
+- ``rebuilt``: the committed views are release 1.0's.
+- ``record``: the run was made without ``--record``.
+
+The other 25 checks passed, among them bench, coverage, mutants, gatesim,
+equiv, crossings, clocks, power, ir, drc, lvs and faults (17 of 17).
+
+C1: register clock gates, trial to the tree
+-------------------------------------------
+
+C1 built the flow of 2c68f49 (register clock gates from synthesis) from
+synthesis through the tree stage, on six threads in a work folder of its own
+(``make place`` and the flow's ``cts`` target). Its first tree stage stopped
+in balancing, because the new gate of the APB registers sits on pclk, whose
+sinks have no clk_core arrival; balancing now takes only gates whose clock pin
+is on clk_core's tree, and the tree stage was run again from the placed block.
+
+Synthesis gave 44 register gates (45 sets of eight or more flops share an
+enable on clk_core or pclk; registers behind the design's own gates were left
+with their multiplexers). Placement and the tree, against R7 at the same
+stages:
+
+============================================  ===============  =====================
+figure                                        R7               C1
+============================================  ===============  =====================
+synthesized cells (flow's synthesis report)   58,738           53,380
+synthesized area, macros included             29,676.4 um2     29,183.3 um2
+placement repair buffers (RSZ-0038)           3,175            2,688
+setup after placement, SS                     −2.4 ps          −5.0 ps (TNS −89.7)
+leaves balanced; sinks after balancing        not recorded     354; 293.1 to 338.0 ps
+setup / hold after the tree                   −0.1 / +4.8 ps   −17.8 / +8.5 ps (TNS −88.6)
+standard cells after the tree (taps aside)    59,269           55,678
+standard cell area after the tree             8,111.9 um2      7,870.0 um2
+clock tree cells after the tree               765              1,051
+hold buffers after the tree                   not recorded     1,543
+============================================  ===============  =====================
+
+Cells and area after the tree were counted by ``scripts/cell_classes.tcl``
+and a sum of master areas on each ``4_cts.odb``. The worst path after the tree
+runs from the twiddle multiply's product register through its carry chain
+into ``u_dft.g_port[0].u_port.wdata[35]``: 842 ps of logic, launched at
+328.2 ps and captured at 294.5 ps. The gated nets took 286 more tree cells
+than R7's tree. C1 was not routed, so its figures after routing, the ECO and
+sign-off are not known.

@@ -228,6 +228,18 @@ then.
      - 59,509 (before the ECO)
      -
      - 56,239
+   * - R7b
+     - 3
+     - R7's routed block, ECO stage with the route's recovery (a324ff3) and the steps after it; sign-off failed (rtl, slack, electrical, rebuilt, record)
+     - −12.0 (sign-off, after the ECO)
+     - −19.7
+     - +9.8 (FF)
+     - 0
+     - 0 (deck and router)
+     - 58,731
+     - 59,747
+     - 8,158
+     - 56,239
 
 From P5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and overflow and DRC are the global router's and the kit's deck.
@@ -235,7 +247,7 @@ Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
 runs are in sizing.rst (P1, P2), placement.rst (P3), clock_tree.rst (P4 and
 the tree of P5), signoff.rst (P5, and the make signoff runs R1, R2, T1, R3 and
-R4) and recovery.rst (T2 to T7 and R5 to R7). The cells of R3 by class are in cells.rst.
+R4) and recovery.rst (T2 to T7, R5 to R7, R7b and trial C1). The cells of R3 by class are in cells.rst.
 Cells placed from R1 on are sign-off's count. The placement picture of P3 is
 placed.png, and routed.png is the routed block of R3 from the flow's final
 report.

@@ -24,17 +24,23 @@ runs by their plusargs).
 
 ## Release 1.1 in progress
 
-The main branch carries the first changes of release 1.1 (area and power
-recovery), with the function, outline, modes, clocks, port budgets and
-testbench of release 1.0. It is not signed off: the run that built it (R7)
-is a development run, not yet the clean release run, and several 1.1 targets
-are open (below). Release 1.0 stays buildable from f6febf5 with
-`make signoff`.
+The main branch carries the changes of release 1.1 (area and power recovery)
+so far, with the function, outline, modes, clocks, port budgets and testbench
+of release 1.0. It is not signed off: no run has yet built the latest changes
+through sign-off, and several 1.1 targets are open (below). Release 1.0 stays
+buildable from f6febf5 with `make signoff`.
 
 - Each SRAM macro is clocked through a clock gate of its own, enabled by its
   registered chip enable, so it sees an edge only in a cycle with an access.
   The tree stage feeds each gate from the measured tree level and places it
   beside the macro clock pin as ICGx8DC (SLVT).
+- Registers get clock gates from synthesis (`flow/synth.tcl`): each set of
+  eight or more flops on clk_core or pclk that share an enable is clocked
+  through an ICG in place of its feedback multiplexers. The scan swap puts the
+  gates on scan_en and names them after their registers' module. There are 44
+  gates; registers behind the design's own gates keep their multiplexers.
+  This change has been built only to placement (trial C1 in
+  `runs/recovery.rst`): 53,380 synthesized cells against 58,738.
 - Hold is repaired at TT as well as SS and FF, after the tree, after global
   routing and in the ECO stage.
 - The scan chains are stitched again by clock leaf after the tree (about 240
@@ -43,6 +49,9 @@ are open (below). Release 1.0 stays buildable from f6febf5 with
 - Clock balancing takes out a delay buffer that moved a leaf past the tree's
   latest sink, and buffers only a leaf's own sinks where its net also feeds
   gates or far-register buffers.
+- The ECO stage routes in sessions of its own, and routes again after the
+  router finds a pin without access point (DRT-1231), with the nets on that
+  pin's cell unrouted.
 - The floorplan keeps the frozen 270.0 x 216.0 um outline whatever the
   netlist's area.
 - Area mapping of the cones off the critical units was tried and taken out
@@ -51,31 +60,46 @@ are open (below). Release 1.0 stays buildable from f6febf5 with
 <img src="runs/routed_r7.png" alt="srr routed, run R7 before the ECO stage" width="420">
 
 `runs/baseline.rst` holds the release 1.0 baseline tables (`make baseline`),
-and `runs/recovery.rst` the trial and development runs T2 to T7 and R5 to R7.
+and `runs/recovery.rst` the trial and development runs.
 
-Run R7, `make signoff SIGNOFF_ARGS=--record` from a clean clone (records in
-`runs/recovery.rst`), routed the block but stopped in the ECO stage, whose
-incremental detailed route met a pin without access point (DRT-1231). The
-views, the checks of the routed block and the sign-off run therefore did not
-run, and the committed views are still release 1.0's. Figures of R7's routed
-block before the ECO, against release 1.0:
+Run R7 (`make signoff` from a clean clone of the flow before the register
+clock gates) routed the block and stopped in the ECO stage's route on
+DRT-1231. With the ECO route's recovery, its remaining steps ran on the same
+block (R7b): the ECO stage passed, every own step passed, and sign-off ended
+`SIGNOFF FAIL srr: 25 passed; failed: rtl, slack, electrical, rebuilt,
+record`. Figures of R7b from sign-off, against release 1.0:
 
-| figure | 1.1 target | R3 (1.0) | R7, before the ECO |
+| figure | 1.1 target | R3 (1.0) | R7b |
 |---|---|---|---|
 | workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 55.6 mW (macros 5.1 mW from Liberty, was 21.8) |
-| standard cells placed | ≤ 58,000 | 61,957 | 59,509 |
-| hold buffers / of them on scan inputs | | 3,096 / 1,420 | 1,231 / 104 |
-| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 307.0 / 64.3, 232.2 / 65.2 ps |
-| setup at SS after the ECO's setup session | ≥ +8 ps | +10.9 ps (T1) | +10.4 ps |
+| standard cells placed | ≤ 58,000 | 61,957 | 59,747 |
+| cell area | ≤ 8,100 um2 | 8,339.4 um2 | 8,157.8 um2 |
+| setup WNS, func, SS | ≥ +8 ps | +10.6 ps | −12.0 ps (2 endpoints) |
+| hold WNS, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | +21.8 / +15.4 / +9.8 ps |
+| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 307.3 / 64.2, 232.4 / 65.1 ps |
+| port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 34.6 ps (SS) |
+| IR drop | ≤ 3% | 2.38% | 2.09% |
 
-Open for release 1.1: the ECO route's recovery from DRT-1231 and a full run
-through sign-off; the cell count (59,509 before the ECO against 58,000) and
-the cell area, which R7 did not measure; the input port registers on leaves of
-their own (R18), a wider balance window and unit clock gates, none of them
-built yet; the last balancing round of R7, which left sinks from 293.3 to
-348.7 ps at placement parasitics; and new views, integration notes and port
-timing table from a signed-off 1.1 block. The power figure rests on the
-typical-only fakeram views and the specification's SRAM estimate.
+Open for release 1.1:
+
+- A full run of the register clock gates through sign-off, then the clean
+  release run with new views, integration notes and port timing table. The
+  committed views are still release 1.0's, so `rebuilt` fails on a 1.1 block
+  until they are written again from it.
+- Setup at SS after the ECO: its hold session repairs shift mode first, and
+  its buffers took setup from +10.4 to −12.0 ps on two endpoints of the DFT
+  output pass.
+- Sign-off's `rtl` check ends in an error on R7b's block (nothing behind the
+  `[[retimed]]` butterfly registers changed in its random cycles). Release
+  1.0 passed it; the cause is not known.
+- Four pins exceed the 0.32 ns slew limit at FF by at most 0.6 ps.
+- The cell count and area (R7b: 59,747 and 8,157.8 um2) are over target on the
+  flow without register gates; the gates take 5,358 cells and 493 um2 out at
+  synthesis.
+- Not built: input port registers on leaves of their own (R18), a wider
+  balance window.
+- The power figure rests on the typical-only fakeram views and the
+  specification's SRAM estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
