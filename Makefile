@@ -65,6 +65,7 @@ VIEWS_GDS = $(FINAL_RESULTS)/6_final.gds
 include tests/sims.mk
 include tests/checks.mk
 include flow/views.mk
+include flow/power.mk
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/sims build/clock_tree build/clock_tree_fault build/checks build/views build/views_check

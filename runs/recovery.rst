@@ -239,6 +239,17 @@ The failures, as sign-off gives them:
 The other 25 checks passed, among them bench, coverage, mutants, gatesim,
 equiv, crossings, clocks, power, ir, drc, lvs and faults (17 of 17).
 
+Power over the symbols alone, on the same block: ``signoff run
+signoff/srr_symbols.toml --only power`` (``make power-symbols``), whose window
+starts at the workload run's first grid beat (29,753.804 ns, clk_core edge
+32,914 at the bench's 0.904 ns period) and ends with the run, gave 59.05 mW
+over 94,729 ns, against 55.59 mW over the whole 124,483 ns run (both on two
+threads, power check only). The window before the first beat, which holds the
+reset, the twiddle table load over APB and the enable write, averages about
+44.5 mW. The class figures, whole run against symbols only: clock 8.66 and
+8.67 mW, sequential 8.99 and 9.33 mW, combinational 5.82 and 7.62 mW, macros
+32.12 and 33.44 mW (27.0 mW of each the SRAM estimate).
+
 C1: register clock gates, trial to the tree
 -------------------------------------------
 

@@ -79,6 +79,7 @@ record`. Figures of R7b from sign-off, against release 1.0:
 | insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 307.3 / 64.2, 232.4 / 65.1 ps |
 | port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 34.6 ps (SS) |
 | IR drop | ≤ 3% | 2.38% | 2.09% |
+| workload power over the symbols alone (`make power-symbols`) | | not measured | 59.1 mW |
 
 Open for release 1.1:
 
@@ -100,6 +101,11 @@ Open for release 1.1:
   balance window.
 - The power figure rests on the typical-only fakeram views and the
   specification's SRAM estimate.
+- The symbols-only window of `signoff/srr_symbols.toml` starts at a time
+  entered by hand: the first grid beat's clock edge was read from a probe of
+  the RTL bench that is not in the repository, since the locked bench does not
+  print it. It must be derived again if the bench, its vectors or the APB
+  timing change.
 
 | target | limit | measured | run |
 |---|---|---|---|
