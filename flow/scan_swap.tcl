@@ -37,8 +37,12 @@ puts "scan: $swapped flops swapped for scan twins, [llength $kept] synchronizer 
 # clock gates that synthesis added for enabled registers have their scan enable tied low: they go on scan_en too,
 # so that a gated register shifts whatever its enable
 set gates 0
+set ties_removed 0
+set clock_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates $inst }
+}
+foreach inst $clock_gates {
   set enable_pin [$inst findITerm SE]
   set net [$enable_pin getNet]
   if {$net eq "NULL"} { error "scan: [$inst getName]/SE is open" }
@@ -48,6 +52,17 @@ foreach inst [$block getInsts] {
   $enable_pin disconnect
   $enable_pin connect $scan_enable
   incr gates
+
+  # the floorplan gives each tied pin a tie cell of its own, which has no load now
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {!$loads} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr ties_removed
+  }
 
   # synthesis names a gate by number: it takes the name of its registers' module, as clock_gate_N there,
   # so that reports and the power by unit find it
@@ -64,4 +79,4 @@ foreach inst [$block getInsts] {
   while {[$block findInst $module.clock_gate_$number] ne "NULL"} { incr number }
   $inst rename $module.clock_gate_$number
 }
-puts "scan: $gates register clock gates put on scan_en and named after their registers' module"
+puts "scan: $gates register clock gates put on scan_en and named after their registers' module, $ties_removed tie cells left without load removed"
