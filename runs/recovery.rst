@@ -287,3 +287,9 @@ into ``u_dft.g_port[0].u_port.wdata[35]``: 842 ps of logic, launched at
 328.2 ps and captured at 294.5 ps. The gated nets took 286 more tree cells
 than R7's tree. C1 was not routed, so its figures after routing, the ECO and
 sign-off are not known.
+
+C1's count includes 44 tie cells without load (56 tie cells against R7's 12):
+the floorplan gives each tied pin a tie cell of its own, and the scan swap
+then moved the gates' scan enables to scan_en. The scan swap now removes such
+a tie cell (931f892); the floorplan of C1's netlist run again with it ended
+with 20 tie cells, none without load. C1's count less those 44 is 55,634.
