@@ -62,6 +62,10 @@ export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(SRR_HOME)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SRR_HOME)/flow/post_place.tcl
 
+# buffering for slew aims 10% under each limit: on R7b four pins of one 78-load net, within the 0.32 ns limit at SS
+# (0.293 ns), read 0.3206 ns at FF after routing
+export SLEW_MARGIN = 10
+
 # clock tree
 # slvt buffers and clusters of up to 30 sinks within 60 um keep the insertion delay under 350 ps at ss, which lvt buffers missed by 50 ps
 export PRE_CTS_TCL = $(SRR_HOME)/flow/cts_pre.tcl
