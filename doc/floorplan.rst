@@ -300,8 +300,17 @@ constraints choose the register nearest the mean clock arrival as the
 reference of the port delays when they are read. Setup is repaired in the
 session before, because in an earlier run a setup repair in the same session,
 with both sets of constraints read, sped the core reset path past its
-shift-mode hold. The nets of every cell changed in either session are then
-routed again incrementally, fill is placed again and
+shift-mode hold. The shift constraints time no functional setup, so on
+R7b's block the shift repair put a delay cell (83 ps at SS) ahead of a buffer
+that fed the scan input of u_dft.u_pass.u_output.exponent[1] and the
+functional cone of base[11] alike, and sign-off read −12.0 ps there where the
+setup session had left +10.4 ps. The setup session therefore also lists every
+net whose driver is within 100 ps of its functional setup limit, and the
+shift repair leaves those nets alone (``set_dont_touch``): a scan input on
+such a net that misses hold first gets a delay cell of its own
+(``eco_scan_hold_*``), which the repair can lengthen. The functional hold
+repair keeps 10 ps of setup margin. The nets of every cell changed in either
+session are then routed again incrementally, fill is placed again and
 the flow writes the final report and GDS of the variant.
 
 In runs R1 and R2 the stage also added the scan_out port buffers and a clock

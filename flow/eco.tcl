@@ -23,7 +23,35 @@ source $::env(SRR_HOME)/constraints/srr_shift.sdc
 set_propagated_clock [all_clocks]
 puts "shift mode before repair"
 report_worst_slack -min -digits 1
+
+# the shift repair sees no functional setup, so the nets that the setup session found near their limit are kept
+# from it; a scan input on such a net that misses hold first gets a delay cell of its own, which the repair can
+# then lengthen, and which leaves the functional loads where they were
+source $::env(RESULTS_DIR)/6_eco_critical.tcl
+set protected {}
+set isolated 0
+foreach name $critical_nets {
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} { error "net $name of the setup session not found" }
+  set scan_inputs {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "SI"} { continue }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < 10} { lappend scan_inputs $pin }
+  }
+  if {[llength $scan_inputs] > 0} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $scan_inputs -buffer_name eco_scan_hold_$isolated \
+      -net_name eco_scan_hold_net_$isolated
+    incr isolated
+  }
+  lappend protected $net
+}
+puts "scan inputs split from functional nets: $isolated; nets kept from the shift repair: [llength $protected]"
+if {[llength $protected] > 0} { set_dont_touch $protected }
 repair_timing -hold -hold_margin 10 -verbose
+if {[llength $protected] > 0} { unset_dont_touch $protected }
+puts "shift mode after repair"
+report_worst_slack -min -digits 1
 
 # functional mode, read over the shift constraints, which it replaces but for the reset pins' input delays
 unset_input_delay [get_ports {core_rst_n presetn}]
@@ -31,7 +59,9 @@ source $::env(SRR_HOME)/constraints/srr_func.sdc
 set_propagated_clock [all_clocks]
 puts "functional mode before repair"
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+puts "functional mode after repair"
+report_worst_slack -min -digits 1
 
 # no setup repair here, because with both sets of constraints read it sped the reset pins' path past its shift-mode hold
 

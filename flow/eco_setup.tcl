@@ -30,4 +30,30 @@ puts "functional mode after setup repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# nets on functional paths within 100 ps of their setup limit, which the hold stage's shift-mode repair leaves
+# unbuffered, since it reads only the shift constraints: on R7b it put a delay cell (83 ps at SS) ahead of a buffer
+# that fed a scan input and the functional cone of u_dft.u_pass.u_output.base[11] alike
+set critical {}
+foreach net [get_nets *] {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set slack [get_property $driver slack_max]
+    if {[string is double -strict $slack] && $slack < 100} {
+      lappend critical [get_full_name $net]
+      break
+    }
+  }
+}
+# input ports drive nets of their own name (get_ports -of_objects on a net stops the session)
+foreach port [all_inputs] {
+  set slack [get_property $port slack_max]
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net] == 1 && [string is double -strict $slack] && $slack < 100} {
+    lappend critical [get_full_name $net]
+  }
+}
+set file [open $::env(RESULTS_DIR)/6_eco_critical.tcl w]
+puts $file [list set critical_nets $critical]
+close $file
+puts "nets within 100 ps of their functional setup limit: [llength $critical]"
+
 orfs_write_db $::env(RESULTS_DIR)/6_eco_setup.odb

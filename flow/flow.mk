@@ -128,7 +128,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_lib.tcl
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/srr/eco $(FLOW_WORK)/reports/asap7/srr/eco $(FLOW_WORK)/objects/asap7/srr/eco
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_setup.odb $(ECO_RESULTS)/6_eco_snapshot.tcl \
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_setup.odb $(ECO_RESULTS)/6_eco_snapshot.tcl $(ECO_RESULTS)/6_eco_critical.tcl \
 	  $(ECO_RESULTS)/6_eco_placed.odb $(FLOW_WORK)/logs/asap7/srr/eco/6_0_eco_route_*.log
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
