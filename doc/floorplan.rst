@@ -285,7 +285,15 @@ routing, because the flow times only the functional constraints. ``make eco``
 repairs both on the routed database as a flow variant of its own, in two
 sessions. ``flow/eco_setup.tcl`` reads the extracted parasitics and the
 functional constraints alone and repairs setup at SS and FF with a margin of
-10 ps by threshold swaps and upsizing, which add no net. In the first run of
+10 ps by threshold swaps and upsizing, which add no net. An endpoint still
+short of the margin then gets a delay buffer (BUFx4, about 25 ps at SS, as
+the balancing buffers) ahead of its register's clock pin alone, where that
+register's hold leaves 40 ps and the paths that it launches 45 ps of setup.
+On R8 the sizing stopped at +2.3 ps on the write word bit 17 of both DFT
+ports: their registers, clocked through the port's own gate at 282 ps, take
+a carry chain from the twiddle multiply's registers, which the balancing had
+carried to 347 ps. The two delay buffers brought the session's worst setup to
++10.3 ps. In the first run of
 the present tree (T1 in the run records) routing left the lane product path
 from u_seq.beat_h_i into gen_lane[1].u_lane.sum_i at −6.7 ps, and 20 cells
 changed (19 of them to SLVT) brought the worst setup slack to +10.9 ps before

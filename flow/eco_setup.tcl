@@ -30,6 +30,49 @@ puts "functional mode after setup repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# an endpoint still short of the margin whose register can take a later clock gets a delay buffer of its own
+# ahead of its clock pin (about 25 ps at SS, as the tree's balancing buffers): on R8 the DFT port's write word
+# registers, clocked through the port's gate at 282 ps, took carry chains launched by twiddle multiply registers at
+# 347 ps. The register's own hold must leave 40 ps for it (the buffer and the 10 ps hold margin, with 5 ps to spare),
+# and the setup of the paths that it launches 45 ps
+set skew_master BUFx4_ASAP7_75t_L
+set skewed 0
+set dbu [$block getDbUnitsPerMicron]
+# the endpoints are taken by name first, since a later timing query frees the path objects
+set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max 10 -group_path_count 100 -endpoint_path_count 1] {
+  get_full_name [get_property $path_end endpoint]
+}]
+foreach endpoint_name $endpoints {
+  set endpoint [get_pins $endpoint_name]
+  set cell [get_cells -of_objects $endpoint]
+  set name [get_full_name $cell]
+  set clock_pin [get_pins -quiet $name/CLK]
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if {[llength $clock_pin] != 1 || [llength $outputs] == 0} { continue }
+  set hold [get_property $endpoint slack_min]
+  set launched [tcl::mathfunc::min {*}[lmap pin $outputs {
+    set slack [get_property $pin slack_max]
+    expr {[string is double -strict $slack] ? $slack : 1e9}
+  }]]
+  set setup [get_property $endpoint slack_max]
+  if {![string is double -strict $hold] || $hold < 40 || $launched < 45} {
+    puts "no clock delay for $name: setup [format %.1f $setup], hold [format %.1f $hold], launched [format %.1f $launched] ps"
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $skew_master -load_pins $clock_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_eco_skew_$skewed -net_name clknet_eco_skew_$skewed
+  puts "clock delay for $name: setup [format %.1f $setup], hold [format %.1f $hold], launched [format %.1f $launched] ps"
+  incr skewed
+}
+puts "registers given a clock delay: $skewed"
+if {$skewed > 0} {
+  puts "functional mode after clock delays"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # nets on functional paths within 100 ps of their setup limit, which the hold stage's shift-mode repair leaves
 # unbuffered, since it reads only the shift constraints: on R7b it put a delay cell (83 ps at SS) ahead of a buffer
 # that fed a scan input and the functional cone of u_dft.u_pass.u_output.base[11] alike

@@ -293,3 +293,19 @@ the floorplan gives each tied pin a tie cell of its own, and the scan swap
 then moved the gates' scan enables to scan_en. The scan swap now removes such
 a tie cell (931f892); the floorplan of C1's netlist run again with it ended
 with 20 tie cells, none without load. C1's count less those 44 is 55,634.
+
+E1: the ECO's shift repair kept off critical nets
+--------------------------------------------------
+
+E1 ran the ECO stage's two repair sessions of 30d4ac1 (``flow/eco_setup.tcl``
+and ``flow/eco.tcl``, three threads, a work folder of its own) on R7's routed
+block, the start of R7b. The setup session ended as in R7b (80 cells resized,
+worst setup +10.4 ps) and listed 17,577 nets whose driver lies within 100 ps
+of its functional setup limit. The shift repair, with those nets set
+dont_touch, split 2 scan inputs off them (one is the scan input of
+``u_dft.u_pass.u_output.exponent[1]`` on the net that R7b's 83 ps delay cell
+had slowed), inserted 210 hold buffers (R7b 212) and ended at +10.6 ps of
+shift-mode hold; the functional repair inserted 26 (as R7b) and ended at
++10.1 ps. Of the 238 new cells, only the 2 split cells sit on a listed net.
+The detailed route of E1 was stopped by the machine's memory limit (its
+24 GB beside R8's detailed route), so E1's routed slack was not measured.
