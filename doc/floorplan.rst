@@ -319,7 +319,16 @@ such a net that misses hold first gets a delay cell of its own
 (``eco_scan_hold_*``), which the repair can lengthen. The functional hold
 repair keeps 10 ps of setup margin. The nets of every cell changed in either
 session are then routed again incrementally, fill is placed again and
-the flow writes the final report and GDS of the variant.
+the flow writes the final report and GDS of the variant. Detailed routing runs
+in a session of its own (``flow/eco_route.tcl``), because the router can stop
+with DRT-1231, a pin without access point, on a net that the stage did not
+touch. ``make eco-route`` then routes again, with the nets on the reported
+pins' cells unrouted and, from the second attempt on, every signal net routed
+again along its global route guides (clock nets keep their wires); any other
+error, or a fourth DRT-1231, stops it. On R7's block the second attempt of the
+first kind routed clean. On R8's block four such attempts each stopped on
+another scan flop's SI or SE pin in the router's second optimization pass,
+which led to the routing of every signal net from the second attempt on.
 
 In runs R1 and R2 the stage also added the scan_out port buffers and a clock
 buffer for the lockup latch, which lay 60 to 70 um from its leaf buffer

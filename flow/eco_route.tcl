@@ -31,6 +31,24 @@ dict for {name net} $nets {
 }
 puts "eco_route: pins without access point in earlier attempts: [dict size $pins], nets routed again for them: [dict size $nets]"
 
+# from the second attempt on (ECO_ROUTE_ALL), every signal net is routed again along its global route guides:
+# on R8's block four attempts that unrouted only the reported cells' nets each stopped on another pin, in the
+# router's second optimization pass. Clock nets keep their wires, so the tree's routing stays as built
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set unrouted 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  puts "eco_route: signal nets routed again along their guides: $unrouted, kept for want of guides: $unguided"
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)

@@ -136,14 +136,16 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-route
 
-# detailed routing of the ECO, again after DRT-1231 (a pin without access point) with those pins' nets unrouted;
-# any other failure, or a fourth DRT-1231, stops it
+# detailed routing of the ECO, again after DRT-1231 (a pin without access point) with those pins' nets unrouted and,
+# from the second attempt on, every signal net routed again along its guides; any other failure, or a fourth
+# DRT-1231, stops it
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/srr/eco
 
 eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_LOGS)/6_0_eco_route_*.log
 	for try in 1 2 3 4; do \
-	  $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try && break; \
+	  $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try \
+	    ECO_ROUTE_ALL=$$([ $$try -gt 1 ] && echo 1 || echo 0) && break; \
 	  grep -q "ERROR DRT-1231" $(ECO_LOGS)/6_0_eco_route_$$try.log || exit 1; \
 	done
 	test -s $(ECO_RESULTS)/6_1_fill.odb

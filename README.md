@@ -51,7 +51,10 @@ buildable from f6febf5 with `make signoff`.
   gates or far-register buffers.
 - The ECO stage routes in sessions of its own, and routes again after the
   router finds a pin without access point (DRT-1231), with the nets on that
-  pin's cell unrouted.
+  pin's cell unrouted and every signal net routed again along its guides.
+- The ECO stage keeps its shift-mode hold repair off nets within 100 ps of
+  their functional setup limit, and gives an endpoint that sizing leaves
+  short of 10 ps a delay buffer ahead of its register's clock pin.
 - The floorplan keeps the frozen 270.0 x 216.0 um outline whatever the
   netlist's area.
 - Area mapping of the cones off the critical units was tried and taken out
