@@ -20,6 +20,14 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 # shift mode: both clocks in phase, so paths into the synchronizers and along the chains need hold repair
 set ::clock_tree_built 1
 source $::env(SRR_HOME)/constraints/srr_shift.sdc
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the shift constraints' scan_en = 1 would
+# leave every register behind a clock gate untimed here, while sign-off times them with the clock passing: on R8
+# it found 51 shift-mode hold misses (u_apb.tw_wdata into u_core_regs.access_wdata, -109 ps at SS) that this
+# session had not seen. The gates' SE pins are taken as 0, so that the clock reaches those registers as gated
+set gate_scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+if {[llength $gate_scan_enables] == 0} { error "no clock gate scan enable found" }
+set_case_analysis 0 $gate_scan_enables
+puts "clock gate scan enables taken as 0 in the shift repair: [llength $gate_scan_enables]"
 set_propagated_clock [all_clocks]
 puts "shift mode before repair"
 report_worst_slack -min -digits 1
@@ -54,6 +62,7 @@ puts "shift mode after repair"
 report_worst_slack -min -digits 1
 
 # functional mode, read over the shift constraints, which it replaces but for the reset pins' input delays
+unset_case_analysis $gate_scan_enables
 unset_input_delay [get_ports {core_rst_n presetn}]
 source $::env(SRR_HOME)/constraints/srr_func.sdc
 set_propagated_clock [all_clocks]
