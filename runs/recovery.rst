@@ -309,3 +309,102 @@ shift-mode hold; the functional repair inserted 26 (as R7b) and ended at
 +10.1 ps. Of the 238 new cells, only the 2 split cells sit on a listed net.
 The detailed route of E1 was stopped by the machine's memory limit (its
 24 GB beside R8's detailed route), so E1's routed slack was not measured.
+
+R8: development run with the register gates
+--------------------------------------------
+
+R8 built a clean clone of 79ed7dd (the register gates, the tie cell removal
+and a slew repair margin of 10%) with the locked files beside it, ``make
+layout`` on eight threads: 5,967 s to the routed block. Its layout files equal
+those of 6bd478c and a6495f4, which changed only the ECO stage and records.
+
+=============================================  ===============  ===============
+figure (flow logs, SS)                         C1               R8
+=============================================  ===============  ===============
+setup after placement                          −5.0 ps          −4.5 ps (TNS −39.0)
+sinks after balancing (tree stage's estimate)  293.1 to 338.0   325.9 to 370.8 ps
+delay buffers in the clock tree                345              573
+setup / hold after the tree                    −17.8 / +8.5 ps  −36.4 / +4.7 ps
+setup / hold after global route repair                          −16.8 / +10.0 ps
+setup of the routed block (ECO setup session)                   −2.6 ps
+=============================================  ===============  ===============
+
+The ECO stage of 30d4ac1 ran in R8's clone: sizing took setup from −2.6 to
++2.3 ps (25 cells), 1 scan input was split off the 20,027 nets near their
+limit, and the hold repairs added 56 (shift) and 131 (functional) buffers.
+Its detailed route then stopped four times on DRT-1231, each time on another
+scan flop pin (``u_dft.u_bfly.sums[179]/SI``, ``u_seq.window_1_i[5]/SE``,
+``u_dft.u_bfly.product[545]/SI``, ``u_dft.u_bfly.product[219]/SE``), in the
+router's second optimization pass, and the run stopped there (5,766 s).
+
+E2 then ran the ECO stage of 6bd478c on R8's routed block in a work folder of
+its own: the setup session gave ``u_dft.g_port[0].u_port.wdata[17]`` and
+``u_dft.g_port[1].u_port.wdata[17]`` a clock delay buffer each (sizing had
+stopped at +2.3 and +3.9 ps; their own hold was +42.3 and +41.5 ps), which
+took the session's worst setup to +10.3 ps; the hold session split 1 scan
+input, added 56 and 132 hold buffers and ended at +10.0 ps in both modes. Its
+route was the second-attempt route of a6495f4 (every signal net routed again
+along its guides, 56,075 nets, clock nets kept), run directly as the first
+attempt on twelve threads.
+Its route ended with 0 violations, and the flow wrote the variant's final
+report and GDS.
+
+E2's ECO results were copied into R8's clone (which had been brought to
+a6495f4, whose layout files are unchanged), and the steps after ``eco`` ran
+there (``scripts/ci.sh eco views ... views-check-fault`` on twelve threads,
+``--record``): 11 passed, 1 failed (signoff-run). Step times: views 228 s,
+clock-tree 48 s, check-faults 184 s, sim-reset-final 38 s, sim-scan-final
+155 s, signoff-run 1,435 s, views-check 107 s. The clone sat where there is no
+lock folder beside it, so sign-off's lock check was not applicable.
+
+Sign-off (``SIGNOFF FAIL srr: 26 passed; failed: slack, clocks, rebuilt``):
+
+============================================  ===============  =====================  ================
+figure                                        release 1.0, R3  R8 (E2's ECO)          1.1 target
+============================================  ===============  =====================  ================
+workload power at TT (power check)            72.09 mW         51.65 mW               ≤ 60.0 mW
+standard cells placed (placement check)       61,957           56,687                 ≤ 58,000
+cell area (placement check)                   8,339.4 um2      7,975.3 um2            ≤ 8,100 um2
+setup WNS, func, SS                           +10.6 ps         +6.1 ps                ≥ +8 ps
+hold WNS, func, SS / TT / FF                  +10.2/+8.6/+9.0  +18.8 / +16.0 / +7.8   ≥ +8 ps each
+hold WNS, shift, SS / TT / FF                 +10.2/+8.6/+9.0  −109.2 / −91.3 / −87.3 ≥ +8 ps each
+port registers from the mean, SS / TT / FF    37.4 ps (FF)     15.3 / 16.3 / 20.9 ps  ≤ 45.2 ps
+clock slew at TT                              46.2 ps          68.7 ps (16 pins)      ≤ 60 ps
+IR drop                                       2.38%            2.02%                  ≤ 3%
+insertion and skew, own script, SS            322.9 / 68.4 ps  331.2 / 45.0 ps        ≤ 350 / 80 ps
+insertion and skew, own script, FF            248.8 / 63.7 ps  230.8 / 38.0 ps        ≤ 350 / 80 ps
+hold buffers (cell classes)                   3,096            2,159
+bench_symbol_cycles                           34,970           34,970                 unchanged
+============================================  ===============  =====================  ================
+
+Power by class: clock 7.57 mW, sequential 6.34 mW, combinational 5.61 mW,
+macros 32.12 mW (27.0 mW of it the SRAM estimate). The failures:
+
+- ``slack``: shift-mode hold at every corner, 51 endpoints, worst
+  ``u_apb.tw_wdata[7]`` into ``u_core_regs.access_wdata[7]`` (−109.2 ps at
+  SS). The ECO's shift session had reported +10.0 ps: OpenSTA passes no clock
+  edge through an ICG whose SE is held at 1, so with scan_en = 1 the registers
+  behind the register gates were untimed there, while sign-off times them.
+  e029f91 takes the gates' SE pins as 0 in that session; run on E2's database
+  (trial E3, before routing), the session then inserted 331 shift hold buffers
+  in place of 56 and ended at +10.0 ps. E3 was not routed.
+- ``clocks``: clock slew at TT 68.7 ps on 16 pins of ``clknet_3_7_0_pclk_regs``,
+  a level-3 net of pclk's tree (BUFx16f) that drives 20 register clock pins
+  over 45 um (``u_apb.wdata_high[0]`` among them). Not yet repaired.
+- ``rebuilt``: the committed views are release 1.0's.
+
+Setup at SS passed sign-off (+6.1 ps, ``u_seq.beat_h_q[41]`` into
+``gen_lane[2].u_lane.carry_i[17]``), below the 1.1 target of +8 ps; the ECO
+setup session had read +10.3 ps for that endpoint's worst path before the hold
+buffers and the route. Functional hold at FF (+7.8 ps) is below the 8 ps
+target. The rtl check passed; two registers behind ``[[retimed]]``
+(``u_dft.u_bfly.partial[113]`` and ``partial[227]``) never changed in its
+random cycles. Mutants 96.7% (95.0% control), coverage 99.4% lines and 99.2%
+branches, faults 17 of 17, DRC and LVS passed.
+
+R8's cells by class (``make cell-classes`` on the final block, 64,712 cells
+with 8,018 taps and end caps and 7 macros): logic 42,669, registers 6,224,
+hold buffers 2,159 (1,913 on register data inputs, 232 on scan inputs, 14 on
+SRAM inputs), slew, capacitance and fanout repair 3,333, clock tree 1,275
+(573 balancing delay buffers, 472 buffers, 230 balancing loads), port buffers
+616, setup repair 311, scan_en tree 87, tie cells 12, one lockup latch.

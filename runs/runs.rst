@@ -240,6 +240,18 @@ then.
      - 59,747
      - 8,158
      - 56,239
+   * - R8
+     - 3
+     - make layout from a clean clone of 79ed7dd (register gates), ECO of 6bd478c with a6495f4's route (E2), steps after it; sign-off failed (slack in shift mode, clocks, rebuilt)
+     - +6.1 (sign-off, after the ECO)
+     - 0
+     - −109.2 in shift mode (SS), +7.8 func (FF)
+     - 0
+     - 0 (deck and router)
+     - 53,373
+     - 56,687
+     - 7,975
+     - 56,239
 
 From P5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and overflow and DRC are the global router's and the kit's deck.
@@ -247,7 +259,7 @@ Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
 runs are in sizing.rst (P1, P2), placement.rst (P3), clock_tree.rst (P4 and
 the tree of P5), signoff.rst (P5, and the make signoff runs R1, R2, T1, R3 and
-R4) and recovery.rst (T2 to T7, R5 to R7, R7b and trial C1). The cells of R3 by class are in cells.rst.
+R4) and recovery.rst (T2 to T7, R5 to R7, R7b, trials C1, E1 to E3 and R8). The cells of R3 by class are in cells.rst.
 Cells placed from R1 on are sign-off's count. The placement picture of P3 is
 placed.png, and routed.png is the routed block of R3 from the flow's final
 report.

@@ -39,10 +39,12 @@ buildable from f6febf5 with `make signoff`.
   through an ICG in place of its feedback multiplexers. The scan swap puts the
   gates on scan_en and names them after their registers' module. There are 44
   gates; registers behind the design's own gates keep their multiplexers.
-  This change has been built only to placement (trial C1 in
-  `runs/recovery.rst`): 53,380 synthesized cells against 58,738.
+  Run R8 built it through sign-off: 53,373 synthesized cells against
+  58,738.
 - Hold is repaired at TT as well as SS and FF, after the tree, after global
   routing and in the ECO stage.
+- Slew repair at placement and global routing aims 10% under each limit
+  (R7b had four pins 0.6 ps over at FF; R8 none, worst 0.314 ns).
 - The scan chains are stitched again by clock leaf after the tree (about 240
   leaf crossings in place of about 3,000), and scan_en gets a planned tree in
   the stitching.
@@ -60,46 +62,62 @@ buildable from f6febf5 with `make signoff`.
 - Area mapping of the cones off the critical units was tried and taken out
   (`runs/recovery.rst`).
 
-<img src="runs/routed_r7.png" alt="srr routed, run R7 before the ECO stage" width="420">
+<img src="runs/routed_r8.png" alt="srr routed, run R8 after the ECO stage" width="420">
 
 `runs/baseline.rst` holds the release 1.0 baseline tables (`make baseline`),
 and `runs/recovery.rst` the trial and development runs.
 
-Run R7 (`make signoff` from a clean clone of the flow before the register
-clock gates) routed the block and stopped in the ECO stage's route on
-DRT-1231. With the ECO route's recovery, its remaining steps ran on the same
-block (R7b): the ECO stage passed, every own step passed, and sign-off ended
-`SIGNOFF FAIL srr: 25 passed; failed: rtl, slack, electrical, rebuilt,
-record`. Figures of R7b from sign-off, against release 1.0:
+Run R8 built the register gates from a clean clone (79ed7dd, `make layout`);
+its ECO stage stopped on DRT-1231 four times, and the stage of 6bd478c with
+the route of a6495f4 (every signal net routed again along its guides) was then
+run on its routed block in a work folder of its own (E2), followed by every
+later step of `make signoff`. Every own step passed, and sign-off ended
+`SIGNOFF FAIL srr: 26 passed; failed: slack, clocks, rebuilt`. Figures of R8
+from sign-off, against release 1.0:
 
-| figure | 1.1 target | R3 (1.0) | R7b |
+| figure | 1.1 target | R3 (1.0) | R8 |
 |---|---|---|---|
-| workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 55.6 mW (macros 5.1 mW from Liberty, was 21.8) |
-| standard cells placed | ≤ 58,000 | 61,957 | 59,747 |
-| cell area | ≤ 8,100 um2 | 8,339.4 um2 | 8,157.8 um2 |
-| setup WNS, func, SS | ≥ +8 ps | +10.6 ps | −12.0 ps (2 endpoints) |
-| hold WNS, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | +21.8 / +15.4 / +9.8 ps |
-| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 307.3 / 64.2, 232.4 / 65.1 ps |
-| port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 34.6 ps (SS) |
-| IR drop | ≤ 3% | 2.38% | 2.09% |
-| workload power over the symbols alone (`make power-symbols`) | | not measured | 59.1 mW |
+| workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 51.6 mW (macros 5.1 mW from Liberty, was 21.8) |
+| standard cells placed | ≤ 58,000 | 61,957 | 56,687 |
+| cell area | ≤ 8,100 um2 | 8,339.4 um2 | 7,975.3 um2 |
+| setup WNS, func, SS | ≥ +8 ps | +10.6 ps | +6.1 ps |
+| hold WNS, func, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | +18.8 / +16.0 / +7.8 ps |
+| hold WNS, shift, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | −109.2 / −91.3 / −87.3 ps (51 endpoints) |
+| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 331.2 / 45.0, 230.8 / 38.0 ps |
+| clock slew at TT | ≤ 60 ps | 46.2 ps | 68.7 ps (16 pins of one pclk net) |
+| port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 20.9 ps (FF) |
+| IR drop | ≤ 3% | 2.38% | 2.02% |
+| workload power over the symbols alone (`make power-symbols`) | | not measured | not measured (R7b: 59.1 mW) |
 
 Open for release 1.1:
 
-- A full run of the register clock gates through sign-off, then the clean
-  release run with new views, integration notes and port timing table. The
+- Shift-mode hold after the ECO (R8: −109.2 ps at SS, pclk registers into the
+  clk_core access registers behind a register gate). The flow's shift session
+  did not time registers behind clock gates, because OpenSTA passes no edge
+  through an ICG whose SE is held at 1. e029f91 takes the gates' SE pins as 0
+  there; on R8's database that session then repaired to +10.0 ps, but no
+  routed block has it yet.
+- Clock slew at TT: 68.7 ps on 16 register clock pins of one level-3 net of
+  pclk's tree (`clknet_3_7_0_pclk_regs`, 20 loads over 45 um). Not repaired.
+- Setup at SS +6.1 ps and functional hold at FF +7.8 ps are below the 8 ps
+  targets (sign-off passes both). The ECO's setup session gives a register a
+  clock delay buffer where sizing stops short (6bd478c); the lane path that
+  now limits setup had read +10.3 ps in that session.
+- The tree stage's latest sink moved from 338 ps (trial C1) to 371 ps in R8,
+  and balancing then added 573 delay buffers (C1: 345); the cause is not
+  known.
+- The ECO route's first attempt stopped on DRT-1231 in R7 and in R8. From the
+  second attempt on it now routes every signal net again (a6495f4); in a clean
+  run that takes about as long as the flow's own detailed route.
+- A clean development run of the present main, then the release run with new
+  views, integration notes, port timing table, `runs/signoff.csv` and the
+  1.1 column of `runs/cells.rst`. The
   committed views are still release 1.0's, so `rebuilt` fails on a 1.1 block
   until they are written again from it.
-- Setup at SS after the ECO: its hold session repairs shift mode first, and
-  its buffers took setup from +10.4 to −12.0 ps on two endpoints of the DFT
-  output pass.
-- Sign-off's `rtl` check ends in an error on R7b's block (nothing behind the
-  `[[retimed]]` butterfly registers changed in its random cycles). Release
-  1.0 passed it; the cause is not known.
-- Four pins exceed the 0.32 ns slew limit at FF by at most 0.6 ps.
-- The cell count and area (R7b: 59,747 and 8,157.8 um2) are over target on the
-  flow without register gates; the gates take 5,358 cells and 493 um2 out at
-  synthesis.
+- Two registers behind the `[[retimed]]` butterfly registers never change in
+  the rtl check's random cycles (R8); on R7b none of them did, and the check
+  stopped with an error. Their equivalence rests on the random runs and on the
+  project's bench builds' constant checks.
 - Not built: input port registers on leaves of their own (R18), a wider
   balance window.
 - The power figure rests on the typical-only fakeram views and the
