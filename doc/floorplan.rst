@@ -239,7 +239,9 @@ The builder leaves a few registers on nets whose buffer is 60 um and more
 away, where the clock slew at typical reaches 58 ps against its limit of
 60 ps (run R2). ``flow/cts_reach.tcl`` gives each group of registers that lie
 more than 50 um from their clock buffer a BUFx4f (SLVT) of its own beside
-them.
+them, and so a group of eight or more registers more than 25 um away: in run
+R8 pclk's H-tree had left 19 registers 31 to 46 um from a level-3 buffer, and
+sign-off read 68.7 ps of clock slew at TT on 16 of them.
 
 The builder balances levels and gated branches only to within about 100 ps at
 SS. ``flow/cts_balance.tcl`` then measures every leaf at the slow corner and

@@ -1,11 +1,14 @@
 # the tree builder leaves a few registers on nets whose buffer is 60 um and more away, where the clock slew
 # nears its 60 ps limit. Each group of registers more than 50 um from its buffer gets a clock buffer of its own
-# beside it, before the leaves are balanced
+# beside it, before the leaves are balanced. So does a group of eight or more registers more than 25 um away: on
+# R8 pclk's H-tree left 19 registers 31 to 46 um from a level-3 buffer, whose clock slew read 68.7 ps at TT
 source $::env(SRR_HOME)/flow/clock_arrival.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set reach [expr {50 * $units}]
+set near [expr {25 * $units}]
+set heavy 8
 set group_span [expr {20 * $units}]
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 
@@ -21,16 +24,17 @@ foreach root $roots {
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] dx dy
 
-    # registers and latches out of reach
+    # registers and latches beyond 25 um, with their distance
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       if {![regexp {^(DFF|SDF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
       lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far [list $iterm $x $y] }
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $near} { lappend far [list $iterm $x $y $distance] }
     }
 
-    # one buffer for each group of neighbours
+    # one buffer for each group of neighbours that holds a register out of reach, or eight registers
     while {[llength $far]} {
       lassign [lindex $far 0] first fx fy
       set group {}
@@ -40,6 +44,8 @@ foreach root $roots {
         if {abs($x - $fx) + abs($y - $fy) <= $group_span} { lappend group $entry } else { lappend rest $entry }
       }
       set far $rest
+      set farthest [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]]
+      if {$farthest <= $reach && [llength $group] < $heavy} continue
 
       set sum_x 0
       set sum_y 0

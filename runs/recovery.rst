@@ -408,3 +408,15 @@ hold buffers 2,159 (1,913 on register data inputs, 232 on scan inputs, 14 on
 SRAM inputs), slew, capacitance and fanout repair 3,333, clock tree 1,275
 (573 balancing delay buffers, 472 buffers, 230 balancing loads), port buffers
 616, setup repair 311, scan_en tree 87, tie cells 12, one lockup latch.
+
+C2: far-register buffers for heavy groups, tree stage only
+-----------------------------------------------------------
+
+C2 ran the flow's tree step (``do-4_1_cts``, seven threads) on R8's placed
+block with the far-register rule that also buffers a group of eight or more
+registers more than 25 um from its clock buffer. It placed 15 such buffers
+(R8: 9), among them one for the 20 pins of ``clknet_3_7_0_pclk_regs`` whose
+clock slew sign-off had read at 68.7 ps in R8, and 8 to 14 pins on three more
+level-3 nets of pclk's tree and on two clk_core leaves. The latest sink before
+balancing stayed at 372.5 ps. C2 was not routed, so its clock slew after
+routing is not known.
