@@ -98,7 +98,10 @@ Open for release 1.1:
   there; on R8's database that session then repaired to +10.0 ps, but no
   routed block has it yet.
 - Clock slew at TT: 68.7 ps on 16 register clock pins of one level-3 net of
-  pclk's tree (`clknet_3_7_0_pclk_regs`, 20 loads over 45 um). Not repaired.
+  pclk's tree (`clknet_3_7_0_pclk_regs`, 20 loads over 45 um). The tree
+  stage now buffers a group of eight or more registers more than 25 um from
+  its clock buffer (fdbf731; trial C2 buffers that net), but no routed block
+  has it yet.
 - Setup at SS +6.1 ps and functional hold at FF +7.8 ps are below the 8 ps
   targets (sign-off passes both). The ECO's setup session gives a register a
   clock delay buffer where sizing stops short (6bd478c); the lane path that
