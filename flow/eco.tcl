@@ -14,7 +14,12 @@ global_route -start_incremental
 # clock arrival, which the constraints choose when they are read
 eco_read_parasitics $::env(ECO_SPEF)
 
-# delay cells for hold, as in the clock tree stage
+# delay cells for hold, as in the clock tree stage. The route after this session moves slack again: on R8 a 10 ps
+# hold margin here gave +7.8 ps at FF in sign-off, and a 10 ps setup margin kept in the hold repair let setup end at
+# +6.1 ps. Both repairs keep 15 ps of hold and setup; many of the scan chains' short links and of the functional
+# register-to-register paths lie between 10 and 15 ps, so that on R8's block the session added 1,063 cells in place of
+# 347 (106 scan inputs split, 948 shift and 9 functional hold buffers)
+set eco_margin 15
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # shift mode: both clocks in phase, so paths into the synchronizers and along the chains need hold repair
@@ -45,7 +50,7 @@ foreach name $critical_nets {
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] ne "SI"} { continue }
     set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < 10} { lappend scan_inputs $pin }
+    if {[string is double -strict $slack] && $slack < $eco_margin} { lappend scan_inputs $pin }
   }
   if {[llength $scan_inputs] > 0} {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $scan_inputs -buffer_name eco_scan_hold_$isolated \
@@ -56,7 +61,7 @@ foreach name $critical_nets {
 }
 puts "scan inputs split from functional nets: $isolated; nets kept from the shift repair: [llength $protected]"
 if {[llength $protected] > 0} { set_dont_touch $protected }
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $eco_margin -verbose
 if {[llength $protected] > 0} { unset_dont_touch $protected }
 puts "shift mode after repair"
 report_worst_slack -min -digits 1
@@ -68,7 +73,7 @@ source $::env(SRR_HOME)/constraints/srr_func.sdc
 set_propagated_clock [all_clocks]
 puts "functional mode before repair"
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+repair_timing -hold -hold_margin $eco_margin -setup_margin $eco_margin -verbose
 puts "functional mode after repair"
 report_worst_slack -min -digits 1
 

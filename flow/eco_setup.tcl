@@ -24,8 +24,10 @@ puts "functional mode before setup repair"
 report_worst_slack -max -digits 1
 
 # routing took about 7 ps from the lane product paths that global routing had left at 0; threshold swaps and
-# upsizing only, so that no net needs new wires beyond the pins of the changed cells
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# upsizing only, so that no net needs new wires beyond the pins of the changed cells. The margin is 15 ps, since the
+# ECO's route moves slack again: on R8 this session ended at +10.3 ps and sign-off read +6.1 ps on the routed result
+set eco_margin 15
+repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 puts "functional mode after setup repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -33,13 +35,13 @@ report_worst_slack -min -digits 1
 # an endpoint still short of the margin whose register can take a later clock gets a delay buffer of its own
 # ahead of its clock pin (about 25 ps at SS, as the tree's balancing buffers): on R8 the DFT port's write word
 # registers, clocked through the port's gate at 282 ps, took carry chains launched by twiddle multiply registers at
-# 347 ps. The register's own hold must leave 40 ps for it (the buffer and the 10 ps hold margin, with 5 ps to spare),
-# and the setup of the paths that it launches 45 ps
+# 347 ps. The register's own hold must leave 40 ps for it (the buffer at SS and the hold stage's 15 ps margin; the
+# buffer is faster at FF), and the setup of the paths that it launches 45 ps
 set skew_master BUFx4_ASAP7_75t_L
 set skewed 0
 set dbu [$block getDbUnitsPerMicron]
 # the endpoints are taken by name first, since a later timing query frees the path objects
-set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max 10 -group_path_count 100 -endpoint_path_count 1] {
+set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max $eco_margin -group_path_count 100 -endpoint_path_count 1] {
   get_full_name [get_property $path_end endpoint]
 }]
 foreach endpoint_name $endpoints {

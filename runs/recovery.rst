@@ -420,3 +420,38 @@ clock slew sign-off had read at 68.7 ps in R8, and 8 to 14 pins on three more
 level-3 nets of pclk's tree and on two clk_core leaves. The latest sink before
 balancing stayed at 372.5 ps. C2 was not routed, so its clock slew after
 routing is not known.
+
+E4: ECO margins of 15 ps, repair sessions only
+-----------------------------------------------
+
+R8 ended sign-off 4.2 ps below the ECO setup session's worst setup (+6.1
+against +10.3 ps) and 2.2 ps below the hold session's functional hold at FF
+(+7.8 against +10.0 ps): the hold buffers and the route after the sessions
+move slack again. E4 ran the two repair sessions (``flow/eco_setup.tcl`` and
+``flow/eco.tcl``, six threads, a work folder of its own) on R8's routed block
+with every margin at 15 ps: the setup repair's margin, the endpoints that may
+take a clock delay buffer, the scan inputs split off critical nets, and both
+hold repairs with the setup margin that the functional one keeps.
+
+============================================  ==================  ==================
+ECO session figure, R8's routed block         E2/E3 (10 ps)       E4 (15 ps)
+============================================  ==================  ==================
+cells resized by the setup repair             25                  102
+registers given a clock delay buffer          2                   2
+worst setup after the setup session           +10.3 ps            +15.5 ps
+nets within 100 ps of their setup limit       20,023              19,505
+scan inputs split off those nets              2                   106
+shift hold buffers, shift hold after          331, +10.0 ps       948, +11.5 ps
+functional hold buffers, hold after           14, +10.0 ps        9, +15.0 ps
+============================================  ==================  ==================
+
+The shift repair stopped at +11.5 ps on ``u_dft.u_bfly.first_sums[44]/D``,
+whose net lies on the list kept from it; the functional repair then took that
+path to +15 ps. A first try with the clock delay rule's hold threshold raised
+to 45 ps gave no register a clock delay (their hold was +42.3 and +41.5 ps) and
+left setup at +2.3 ps, so the threshold stays at 40 ps: the buffer's 25 ps at
+SS and the 15 ps margin, the buffer being faster at FF. A second try with a
+12 ps shift margin took about as many cells (36 split, 410 shift and 650
+functional hold buffers), since the functional repair then met the same
+short links. E4 was not routed; the run of the present flow measures the
+figures after the route.
