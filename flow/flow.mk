@@ -120,13 +120,14 @@ clock-tree-skew-fault:
 
 .PHONY: clock-tree-skew-fault
 
-# last fixes on the routed database, as a flow variant of its own whose final report and gds the flow writes
+# last fixes on the routed database, as a flow variant of its own whose final report and gds the flow writes: setup,
+# hold, their route, and the SLVT drivers of nets near their slew limit (flow/eco_slew.tcl)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/srr/eco
 FLOW_MAKE_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_lib.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_lib.tcl
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/srr/eco $(FLOW_WORK)/reports/asap7/srr/eco $(FLOW_WORK)/objects/asap7/srr/eco
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_setup.odb $(ECO_RESULTS)/6_eco_snapshot.tcl $(ECO_RESULTS)/6_eco_critical.tcl \
 	  $(ECO_RESULTS)/6_eco_placed.odb $(FLOW_WORK)/logs/asap7/srr/eco/6_0_eco_route_*.log
@@ -135,6 +136,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco_setup
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-route
+	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew || { rm -f $(ECO_RESULTS)/6_1_fill.odb; exit 1; }
 
 # detailed routing of the ECO, again after DRT-1231 (a pin without access point) with those pins' nets unrouted and,
 # from the second attempt on, every signal net routed again along its guides; any other failure, or a fourth
