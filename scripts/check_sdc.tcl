@@ -14,7 +14,9 @@ foreach file [concat $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $::env(CHECK_SDC) 
     fail "no $file"
   }
 }
-set limit_ps 1.0
+# the views' constraints reproduce sign-off's port slacks to within 0.000 ps (R8, R9); a limit of 1 ps let the fault
+# case with the two corners' clk_core reference registers exchanged pass on R9, whose arrivals at SS lie 0.9 ps apart
+set limit_ps 0.1
 
 # stand-alone text: no sourced file, no helper call, a reason beside every exception
 set file [open $::env(CHECK_SDC)]
