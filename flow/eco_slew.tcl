@@ -8,10 +8,24 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(SRR_HOME)/flow/eco_lib.tcl
 set block [eco_read $::env(RESULTS_DIR)/6_1_fill.odb]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# the extraction runs in a session of its own (ECO_SLEW_STEP=extract) that writes no database, since extract_parasitics
+# orders the wires of every net in the database: on R9 a database written after it carried short M2 segments that the
+# GDS lost (sign-off's gds/wires, 6 wires and vias on M2)
 set spef $::env(RESULTS_DIR)/6_eco_slew.spef
-write_spef $spef
+switch $::env(ECO_SLEW_STEP) {
+  extract {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    exit
+  }
+  swap {
+    if {![file exists $spef]} { error "eco_slew: no $spef, which the extract step writes" }
+  }
+  default {
+    error "eco_slew: ECO_SLEW_STEP must be extract or swap"
+  }
+}
 eco_read_parasitics $spef
 
 set ::clock_tree_built 1

@@ -136,7 +136,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco_setup
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SPEF=$(FLOW_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-route
-	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew || { rm -f $(ECO_RESULTS)/6_1_fill.odb; exit 1; }
+	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl ECO_SLEW_STEP=extract RUN_LOG_NAME_STEM=6_0_eco_slew_extract \
+	  && $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl ECO_SLEW_STEP=swap RUN_LOG_NAME_STEM=6_0_eco_slew \
+	  || { rm -f $(ECO_RESULTS)/6_1_fill.odb; exit 1; }
 
 # detailed routing of the ECO, again after DRT-1231 (a pin without access point) with those pins' nets unrouted and,
 # from the second attempt on, every signal net routed again along its guides; any other failure, or a fourth
