@@ -77,10 +77,10 @@ tree, and every exception keeps its reason beside it.
 ``make views-check`` reads each SDC view in a new OpenSTA session with the
 netlist, the SPEF view and the kit Liberty of one corner. It fails on any
 warning while the file is read, on an endpoint or input left without a bound,
-and on any port path whose slack differs by more than 1 ps from the sign-off
-run. On run R3 every port path of both modes matched sign-off at SS and FF to
-within 0.001 ps (1,270 and 1,267 paths in the functional mode, 1,623 and
-1,619 in the shift mode). ``make views-check-fault`` shows that the check
+and on any port path whose slack differs by more than 0.1 ps from the sign-off
+run. On run R9b every port path of both modes matched sign-off at SS and FF to
+within 0.000 ps (1,288 and 1,276 paths in the functional mode, 1,640 and
+1,628 in the shift mode). ``make views-check-fault`` shows that the check
 fails on constraints with the two corners' clk_core registers exchanged and on
 a misspelled register name, and that the LEF check fails on an abstract
 without its M5 obstruction and on one with M9 obstructed.
@@ -147,17 +147,17 @@ more often than this lowers the block's drop.
      - measured
    * - static drop on VDD, functional workload
      - 3%
-     - 2.38% (16.6 mV), estimate
+     - 2.03% (14.2 mV), estimate
    * - static drop on VSS, functional workload
      - 3%
-     - 2.22% (15.5 mV), estimate
+     - 1.82% (12.8 mV), estimate
 
-The figures were measured by sign-off on run R3, at 72.1 mW. The SRAM
+The figures were measured by sign-off on run R9b, at 51.7 mW. The SRAM
 power in them rests on the macros' typical Liberty and on the estimates of
 3 mW for each 2048x39 and 6 mW for each 256x256 macro, so they are
-estimates. The largest drop on VDD lies at the north edge above the last row of
-VDD sites (211.8, 213.6 um), and on VSS in the band below the macro row
-(109.2, 65.3 um).
+estimates. The largest drop on both rails lies at a clk_core tree buffer in
+the band below the macro row (``clkbuf_3_0_0_clk_core_regs``, 96.3, 84.5 um
+on VDD and 96.3, 84.8 um on VSS).
 
 Clocks
 ------
@@ -175,13 +175,13 @@ Clocks
      - 904.2 ps (func), 10 ns (shift)
      - at most 350 ps
      - at most 80 ps
-     - 322.9 ps at SS, 248.8 ps at FF
-     - 68.4 ps at SS, 63.7 ps at FF
+     - 329.6 ps at SS, 230.2 ps at FF
+     - 42.8 ps at SS, 37.7 ps at FF
    * - pclk
      - 10 ns
      -
      -
-     - mean register arrival 135.7 ps at SS, 96.3 ps at FF
+     - mean register arrival 188.0 ps at SS, 128.2 ps at FF
      - not measured
 
 clk_core and pclk are asynchronous in the functional mode. Every path between
@@ -195,7 +195,16 @@ tree to it.
 
 The clk_core figures are the project's clock script over every flop and
 macro clock pin, and the pclk figures sign-off's mean arrival at its
-registers, both on run R3 with extracted parasitics.
+registers, both on run R9b with extracted parasitics.
+
+Each SRAM macro's clock pin is driven by a clock gate of its own (ICGx8DC,
+SLVT) placed beside the macro on the clk_core register tree and enabled by the
+macro's registered chip enable, so that a macro sees a clock edge only in a
+cycle with an access. The register sets that share an enable are clocked
+through 44 further gates. In the shift mode scan_en holds every gate open. The
+gates lie inside the block's tree, so the insertion and skew figures above
+include the macro clock pins behind them, and the parent needs no generated
+clock for them: it sees only the clk_core and pclk ports.
 
 Resets
 ------
@@ -290,7 +299,7 @@ against its clock.
 Timing views
 ------------
 
-The figures below are read from the committed Liberty views of run R3 by
+The figures below are read from the committed Liberty views of run R9b by
 ``make views-table``. The insertion delay is the clock tree path of each clock
 port, early and late. Setup and hold are the largest of the interface's
 inputs, and clock to output is the range over its outputs at the load of the

@@ -16,11 +16,14 @@ run T1, whose database gave the table; R3 rebuilt it from the same inputs).
      - R2
      - R3
      - R7, before the ECO
+     - R9, release 1.1 development run
    * - logic (synthesized gates, clock gates, synchronizers)
      - 47,175
      - 47,175
      - 47,409
+     - 42,780
    * - registers (scan flops)
+     - 6,224
      - 6,224
      - 6,224
      - 6,224
@@ -28,7 +31,9 @@ run T1, whose database gave the table; R3 rebuilt it from the same inputs).
      - 12
      - 12
      - 12
+     - 12
    * - lockup latch
+     - 1
      - 1
      - 1
      - 1
@@ -36,31 +41,39 @@ run T1, whose database gave the table; R3 rebuilt it from the same inputs).
      - (in repair)
      - (in repair)
      - 89
+     - 87
    * - port buffers (inputs, outputs, scan ports)
      - 617
      - 617
      - 617
+     - 616
    * - slew, capacitance and fanout repair
      - 3,687
      - 3,695
      - 2,992
+     - 3,330
    * - setup repair
      - 275
      - 323
      - 169
+     - 310
    * - clock tree: buffers / balancing delay buffers / balancing loads
      - 311 / 113 / 141
      - 313 / 346 / 155
      - 307 / 346 / 112
+     - 478 / 575 / 230
    * - hold buffers: register data inputs / scan inputs / SRAM inputs / crossings
      - 4,686 / 2,658 / 451 / 71
      - 1,549 / 1,420 / 96 / 31
      - 1,125 / 104 / 2 / 0
+     - 2,161 / 717 / 14 / 51
    * - standard cells, sign-off's count
      - 66,422
      - 61,957
      - 59,509
+     - 57,586
    * - taps and end caps
+     - 8,018
      - 8,018
      - 8,018
      - 8,018
@@ -70,6 +83,12 @@ R7 is a development run of release 1.1 whose ECO stage stopped
 whose hold session had added or resized 308 cells when its route stopped. Its logic includes the seven macro clock
 gates, and its scan_en buffers are the planned tree of the stitching, where
 R2 and R3 count the placer's 144 among the repair buffers.
+
+R9 is the development run of the present flow, counted on its final block after
+the ECO stage. Its logic includes the 44 register clock gates from synthesis and
+the seven macro clock gates (synthesis gives 53,373 cells), and its hold buffers
+include the ECO stage's 1,076 (112 delay cells split off critical nets ahead of
+scan inputs, 952 shift-mode and 12 functional hold buffers, at 15 ps margins).
 
 Synthesis gives 58,492 cells, of which 5,090 are buffers that the floorplan
 stage removes, so 53,411 logic cells, registers and ties enter placement. The

@@ -200,23 +200,23 @@ own step passed, and the sign-off run failed.
 Sign-off on that block (``SIGNOFF FAIL srr: 25 passed; failed: rtl, slack,
 electrical, rebuilt, record``, 1,481 s):
 
-============================================  ===============  =====================  ================
-figure                                        release 1.0, R3  R7b, after the ECO     1.1 target
-============================================  ===============  =====================  ================
-workload power at TT (power check)            72.09 mW         55.59 mW               ≤ 60.0 mW
-standard cells placed (placement check)       61,957           59,747                 ≤ 58,000
-cell area (placement check)                   8,339.4 um2      8,157.8 um2            ≤ 8,100 um2
-setup WNS, func, SS                           +10.6 ps         −12.0 ps (2 endpoints) ≥ +8 ps
-hold WNS, SS / TT / FF (func and shift)       +10.2/+8.6/+9.0  +21.8 / +15.4 / +9.8   ≥ +8 ps each
+============================================  ===============  =======================  ================
+figure                                        release 1.0, R3  R7b, after the ECO       1.1 target
+============================================  ===============  =======================  ================
+workload power at TT (power check)            72.09 mW         55.59 mW                 ≤ 60.0 mW
+standard cells placed (placement check)       61,957           59,747                   ≤ 58,000
+cell area (placement check)                   8,339.4 um2      8,157.8 um2              ≤ 8,100 um2
+setup WNS, func, SS                           +10.6 ps         −12.0 ps (2 endpoints)   ≥ +8 ps
+hold WNS, SS / TT / FF (func and shift)       +10.2/+8.6/+9.0  +21.8 / +15.4 / +9.8     ≥ +8 ps each
 clock skew (clocks check) / latency, SS       not recorded     59.6 / 287.6 ps
-port registers from the mean, SS / TT / FF    37.4 ps (FF)     34.6 / 25.4 / 30.6 ps  ≤ 45.2 ps
-clock slew at TT                              46.2 ps          45.6 ps                ≤ 60 ps
-IR drop                                       2.38%            2.09%                  ≤ 3%
-insertion and skew, own script, SS            322.9 / 68.4 ps  307.3 / 64.2 ps        ≤ 350 / 80 ps
-insertion and skew, own script, FF            248.8 / 63.7 ps  232.4 / 65.1 ps        ≤ 350 / 80 ps
+port registers from the mean, SS / TT / FF    37.4 ps (FF)     34.6 / 25.4 / 30.6 ps    ≤ 45.2 ps
+clock slew at TT                              46.2 ps          45.6 ps                  ≤ 60 ps
+IR drop                                       2.38%            2.09%                    ≤ 3%
+insertion and skew, own script, SS            322.9 / 68.4 ps  307.3 / 64.2 ps          ≤ 350 / 80 ps
+insertion and skew, own script, FF            248.8 / 63.7 ps  232.4 / 65.1 ps          ≤ 350 / 80 ps
 hold buffers / on scan inputs                 3,096 / 1,420    1,469 / 115
-bench_symbol_cycles                           34,970           34,970                 unchanged
-============================================  ===============  =====================  ================
+bench_symbol_cycles                           34,970           34,970                   unchanged
+============================================  ===============  =======================  ================
 
 The failures, as sign-off gives them:
 
@@ -359,23 +359,23 @@ lock folder beside it, so sign-off's lock check was not applicable.
 
 Sign-off (``SIGNOFF FAIL srr: 26 passed; failed: slack, clocks, rebuilt``):
 
-============================================  ===============  =====================  ================
-figure                                        release 1.0, R3  R8 (E2's ECO)          1.1 target
-============================================  ===============  =====================  ================
-workload power at TT (power check)            72.09 mW         51.65 mW               ≤ 60.0 mW
-standard cells placed (placement check)       61,957           56,687                 ≤ 58,000
-cell area (placement check)                   8,339.4 um2      7,975.3 um2            ≤ 8,100 um2
-setup WNS, func, SS                           +10.6 ps         +6.1 ps                ≥ +8 ps
-hold WNS, func, SS / TT / FF                  +10.2/+8.6/+9.0  +18.8 / +16.0 / +7.8   ≥ +8 ps each
-hold WNS, shift, SS / TT / FF                 +10.2/+8.6/+9.0  −109.2 / −91.3 / −87.3 ≥ +8 ps each
-port registers from the mean, SS / TT / FF    37.4 ps (FF)     15.3 / 16.3 / 20.9 ps  ≤ 45.2 ps
-clock slew at TT                              46.2 ps          68.7 ps (16 pins)      ≤ 60 ps
-IR drop                                       2.38%            2.02%                  ≤ 3%
-insertion and skew, own script, SS            322.9 / 68.4 ps  331.2 / 45.0 ps        ≤ 350 / 80 ps
-insertion and skew, own script, FF            248.8 / 63.7 ps  230.8 / 38.0 ps        ≤ 350 / 80 ps
+============================================  ===============  =======================  ================
+figure                                        release 1.0, R3  R8 (E2's ECO)            1.1 target
+============================================  ===============  =======================  ================
+workload power at TT (power check)            72.09 mW         51.65 mW                 ≤ 60.0 mW
+standard cells placed (placement check)       61,957           56,687                   ≤ 58,000
+cell area (placement check)                   8,339.4 um2      7,975.3 um2              ≤ 8,100 um2
+setup WNS, func, SS                           +10.6 ps         +6.1 ps                  ≥ +8 ps
+hold WNS, func, SS / TT / FF                  +10.2/+8.6/+9.0  +18.8 / +16.0 / +7.8     ≥ +8 ps each
+hold WNS, shift, SS / TT / FF                 +10.2/+8.6/+9.0  −109.2 / −91.3 / −87.3   ≥ +8 ps each
+port registers from the mean, SS / TT / FF    37.4 ps (FF)     15.3 / 16.3 / 20.9 ps    ≤ 45.2 ps
+clock slew at TT                              46.2 ps          68.7 ps (16 pins)        ≤ 60 ps
+IR drop                                       2.38%            2.02%                    ≤ 3%
+insertion and skew, own script, SS            322.9 / 68.4 ps  331.2 / 45.0 ps          ≤ 350 / 80 ps
+insertion and skew, own script, FF            248.8 / 63.7 ps  230.8 / 38.0 ps          ≤ 350 / 80 ps
 hold buffers (cell classes)                   3,096            2,159
-bench_symbol_cycles                           34,970           34,970                 unchanged
-============================================  ===============  =====================  ================
+bench_symbol_cycles                           34,970           34,970                   unchanged
+============================================  ===============  =======================  ================
 
 Power by class: clock 7.57 mW, sequential 6.34 mW, combinational 5.61 mW,
 macros 32.12 mW (27.0 mW of it the SRAM estimate). The failures:
@@ -455,3 +455,82 @@ SS and the 15 ps margin, the buffer being faster at FF. A second try with a
 functional hold buffers), since the functional repair then met the same
 short links. E4 was not routed; the run of the present flow measures the
 figures after the route.
+
+R9: development run of the present flow
+---------------------------------------
+
+R9 was ``make signoff SIGNOFF_ARGS=--record`` on eight threads from a clean
+clone of e521801 (the shift session's gate scan enables and the tree stage's
+far-register rule) with the locked files beside it. The ECO scripts of 1d20413
+(margins of 15 ps, trial E4) were taken into the clone before its ECO stage
+began; they change nothing that the layout stages read. Layout took 6,013 s:
+setup −4.5 ps after placement, the tree's sinks from 325.9 to 370.8 ps with 15
+far-register buffers, setup −36.4 and hold +4.7 ps after the tree.
+
+The ECO stage took 5,735 s. The setup session took the routed block from
++1.2 ps to +5.8 ps by sizing (15 cells) and to +15.1 ps with a clock delay
+buffer on the two DFT ports' ``wdata[17]``; it listed 20,034 nets within
+100 ps of their setup limit. The hold session split 112 scan inputs off them,
+took shift-mode hold from −111.8 to +11.4 ps with 952 buffers and functional
+hold to +15.0 ps with 12 more. The first route attempt stopped on DRT-1231
+(``u_dft.u_bfly.product[219]/SE``); the second, with every signal net routed
+again along its guides, ended with 0 violations.
+
+Sign-off (1,720 s) ended ``SIGNOFF FAIL srr: 28 passed; failed: electrical,
+rebuilt``, with lock judged. The electrical failure was slew at FF: 14 loads
+of ``net11927`` (119 loads, BUFx10 ``place11928``) at up to 320.7 ps against
+320 ps, where the ECO's route had left a net that placement's repair had
+sized 10% under the limit. ``views-check-fault`` failed as well: its case with
+the two corners' clk_core reference registers exchanged passed the read-back
+check at 0.936 ps, under its 1 ps limit, since those registers' SS arrivals lie
+0.9 ps apart on this block.
+
+Three changes followed. fc628dd ends the ECO stage with a slew step that swaps
+the driver of any net whose loads come within 2% of the limit to the SLVT cell
+of the same footprint, from the block's own extraction; it found only
+``place11928`` and took its loads to 317.4 ps. 74ebf2e sets the read-back
+limit to 0.1 ps, since the views give 0.000 ps on R8 and R9; the swapped case
+then fails at 0.936 ps. The slew step was run on R9's routed block with the
+recipe's command, and ``make signoff`` again from the ECO stage's final report
+(R9b: the layout stage was up to date, ECO 192 s, sign-off 1,814 s): 12 of
+13 steps passed, and sign-off ended ``SIGNOFF FAIL srr: 26 passed; failed:
+routing, drc, lvs, rebuilt``. The slew step had written its database after
+``extract_parasitics``, which orders every net's wires: the GDS lost 6 short M2
+wires and vias (gds/wires), and the wires' patches were gone (routing's and
+the deck's spacing, enclosure and minimum area rules). 3de1ac4 extracts in a
+session of its own that writes no database; on E2's routed block the two
+sessions leave every wire as it was, and the parasitics extracted from the
+ordered wires equal those from the original ones, so R9b's views and timing
+stand for the block that the present flow builds. R9's routed block before the
+slew step was overwritten, so the fixed step has not run on it.
+
+============================================  ===============  =====================  ================
+figure (sign-off, R9b)                        release 1.0, R3  R9b                    1.1 target
+============================================  ===============  =====================  ================
+workload power at TT (power check)            72.09 mW         51.70 mW               ≤ 60.0 mW
+standard cells placed (placement check)       61,957           57,586                 ≤ 58,000
+cell area (placement check)                   8,339.4 um2      8,062.5 um2            ≤ 8,100 um2
+setup WNS, func, SS                           +10.6 ps         +13.4 ps               ≥ +8 ps
+hold WNS, func, SS / TT / FF                  +10.2/+8.6/+9.0  +28.9 / +20.4 / +9.6   ≥ +8 ps each
+hold WNS, shift, SS / TT / FF                 +10.2/+8.6/+9.0  +28.9 / +20.4 / +9.6   ≥ +8 ps each
+port registers from the mean                  37.4 ps (FF)     21.1 ps                ≤ 45.2 ps
+clock slew at TT                              46.2 ps          37.3 ps                ≤ 60 ps
+IR drop, VDD / VSS                            2.38% / 2.22%    2.03% / 1.82%          ≤ 3%
+insertion and skew, own script, SS            322.9 / 68.4 ps  329.6 / 42.8 ps        ≤ 350 / 80 ps
+insertion and skew, own script, FF            248.8 / 63.7 ps  230.2 / 37.7 ps        ≤ 350 / 80 ps
+SLVT share (own final check)                  2.2%             3.5% (2,022 cells)     ≤ 25%
+bench_symbol_cycles                           34,970           34,970                 unchanged
+============================================  ===============  =====================  ================
+
+Power by class: clock 7.61 mW, sequential 6.34 mW, combinational 5.64 mW,
+macros 32.12 mW (27.0 mW of it the SRAM estimate), leakage 1.05 mW. Mutants
+96.7% (95.0% control), coverage 99.4% lines and 99.2% branches, faults 17 of
+17, rtl passed (27 of 19,869 compare points rest on its random cycles). The
+figures of R9's first sign-off equal R9b's to 0.001% (power 51.7043 against
+51.7046 mW); ``runs/signoff.csv`` is that run's ``--record``. The cells by
+class are R9's column of ``cells.rst``.
+
+Power over the symbols alone on R9b's block (``make power-symbols``, six
+threads): 55.40 mW over 94,729 ns, against 51.70 mW over the whole run; by
+class clock 7.82, sequential 6.75, combinational 7.39 and macros 33.44 mW
+(27.0 mW of it the SRAM estimate), leakage 1.05 mW.

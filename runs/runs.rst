@@ -252,6 +252,18 @@ then.
      - 56,687
      - 7,975
      - 56,239
+   * - R9
+     - 3
+     - make signoff from a clean clone of e521801 beside the locked files, ECO scripts of 1d20413 (15 ps margins) taken in before the ECO stage; first sign-off failed (slew at FF on one net, rebuilt); slew step of fc628dd run on its routed block and the steps after the ECO again (R9b): failed routing, drc and lvs (wires ordered by the step's extraction, fixed in 3de1ac4) and rebuilt
+     - +13.4 (sign-off, after the ECO)
+     - 0
+     - +9.6 func and shift (FF)
+     - 0
+     - 0 (router), deck failed in R9b
+     - 53,373
+     - 57,586
+     - 8,063
+     - 56,239
 
 From P5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and overflow and DRC are the global router's and the kit's deck.
@@ -259,7 +271,7 @@ Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
 runs are in sizing.rst (P1, P2), placement.rst (P3), clock_tree.rst (P4 and
 the tree of P5), signoff.rst (P5, and the make signoff runs R1, R2, T1, R3 and
-R4) and recovery.rst (T2 to T7, R5 to R7, R7b, trials C1, E1 to E3 and R8). The cells of R3 by class are in cells.rst.
+R4) and recovery.rst (T2 to T7, R5 to R7, R7b, trials C1, E1 to E4, R8 and R9). The cells of R3 by class are in cells.rst.
 Cells placed from R1 on are sign-off's count. The placement picture of P3 is
 placed.png, and routed.png is the routed block of R3 from the flow's final
 report.

@@ -29,12 +29,12 @@ if {![info exists srr_corner] || $srr_corner ni {ss ff}} {
 }
 switch $srr_corner {
   ss {
-    set core_clock_pin {u_seq.beat_x_i[5]$_DFF_P_/CLK}
-    set apb_clock_pin {u_apb.tw_address[8]$_DFFE_PP_/CLK}
+    set core_clock_pin {u_chan.h_odd[144]$_DFFE_PP_/CLK}
+    set apb_clock_pin {u_apb.tw_wdata[20]$_DFFE_PP_/CLK}
   }
   ff {
-    set core_clock_pin {gen_lane[0].u_lane.high_i_3[4]$_DFF_P_/CLK}
-    set apb_clock_pin {u_apb.wdata_high[4]$_SDFFE_PP0P_/CLK}
+    set core_clock_pin {u_echo.echo_tdata[32]$_DFF_P_/CLK}
+    set apb_clock_pin {u_apb.tw_wdata[2]$_DFFE_PP_/CLK}
   }
 }
 

@@ -25,10 +25,11 @@ runs by their plusargs).
 ## Release 1.1 in progress
 
 The main branch carries the changes of release 1.1 (area and power recovery)
-so far, with the function, outline, modes, clocks, port budgets and testbench
-of release 1.0. It is not signed off: no run has yet built the latest changes
-through sign-off, and several 1.1 targets are open (below). Release 1.0 stays
-buildable from f6febf5 with `make signoff`.
+with the function, outline, modes, clocks, port budgets and testbench of
+release 1.0. It is not signed off yet: the development run R9 met every 1.1
+target in sign-off's figures, but no single clean run of the present main has
+passed sign-off (below). Release 1.0 stays buildable from f6febf5 with
+`make signoff`.
 
 - Each SRAM macro is clocked through a clock gate of its own, enabled by its
   registered chip enable, so it sees an edge only in a cycle with an access.
@@ -39,86 +40,81 @@ buildable from f6febf5 with `make signoff`.
   through an ICG in place of its feedback multiplexers. The scan swap puts the
   gates on scan_en and names them after their registers' module. There are 44
   gates; registers behind the design's own gates keep their multiplexers.
-  Run R8 built it through sign-off: 53,373 synthesized cells against
-  58,738.
+  Synthesis gives 53,373 cells against 58,492.
 - Hold is repaired at TT as well as SS and FF, after the tree, after global
   routing and in the ECO stage.
-- Slew repair at placement and global routing aims 10% under each limit
-  (R7b had four pins 0.6 ps over at FF; R8 none, worst 0.314 ns).
+- Slew repair at placement and global routing aims 10% under each limit, and
+  the ECO stage ends with a slew step that swaps the driver of a net within 2%
+  of its limit to the SLVT cell of the same footprint (`flow/eco_slew.tcl`).
 - The scan chains are stitched again by clock leaf after the tree (about 240
   leaf crossings in place of about 3,000), and scan_en gets a planned tree in
   the stitching.
 - Clock balancing takes out a delay buffer that moved a leaf past the tree's
   latest sink, and buffers only a leaf's own sinks where its net also feeds
-  gates or far-register buffers.
-- The ECO stage routes in sessions of its own, and routes again after the
-  router finds a pin without access point (DRT-1231), with the nets on that
-  pin's cell unrouted and every signal net routed again along its guides.
-- The ECO stage keeps its shift-mode hold repair off nets within 100 ps of
-  their functional setup limit, and gives an endpoint that sizing leaves
-  short of 10 ps a delay buffer ahead of its register's clock pin.
+  gates or far-register buffers; a group of eight or more registers more than
+  25 um from its clock buffer gets a far-register buffer.
+- The ECO stage keeps 15 ps of setup and hold margin, routes in sessions of
+  its own, and routes every signal net again along its guides after the router
+  finds a pin without access point (DRT-1231). Its shift-mode hold repair
+  times the registers behind clock gates, keeps off nets within 100 ps of
+  their functional setup limit, and an endpoint that sizing leaves short gets
+  a delay buffer ahead of its register's clock pin.
 - The floorplan keeps the frozen 270.0 x 216.0 um outline whatever the
   netlist's area.
 - Area mapping of the cones off the critical units was tried and taken out
   (`runs/recovery.rst`).
 
-<img src="runs/routed_r8.png" alt="srr routed, run R8 after the ECO stage" width="420">
+<img src="runs/routed_r9.png" alt="srr routed, run R9 after the ECO stage" width="420">
 
 `runs/baseline.rst` holds the release 1.0 baseline tables (`make baseline`),
 and `runs/recovery.rst` the trial and development runs.
 
-Run R8 built the register gates from a clean clone (79ed7dd, `make layout`);
-its ECO stage stopped on DRT-1231 four times, and the stage of 6bd478c with
-the route of a6495f4 (every signal net routed again along its guides) was then
-run on its routed block in a work folder of its own (E2), followed by every
-later step of `make signoff`. Every own step passed, and sign-off ended
-`SIGNOFF FAIL srr: 26 passed; failed: slack, clocks, rebuilt`. Figures of R8
-from sign-off, against release 1.0:
+Run R9 was `make signoff SIGNOFF_ARGS=--record` on eight threads from a clean
+clone of e521801 beside the locked files, with the ECO margins of 1d20413
+taken in before its ECO stage (6,013 s of layout, 5,735 s of ECO). Its first
+sign-off failed on slew at FF (14 loads of one net, 0.7 ps over) and on the
+views, which were still release 1.0's. The ECO's slew step (fc628dd) was then
+run on its routed block and every step after the ECO again (R9b): 12 of 13
+steps passed, and sign-off ended `SIGNOFF FAIL srr: 26 passed; failed:
+routing, drc, lvs, rebuilt`. The slew step had written its database after an
+extraction that orders the wires, which took the wires' patches and 6 short M2
+wires out of the GDS; 3de1ac4 extracts in a session of its own, and the
+extracted parasitics of the ordered and the original wires are equal. The
+views in `views/`, the port timing table and `runs/signoff.csv` are R9's.
+Figures of R9b from sign-off, against release 1.0:
 
-| figure | 1.1 target | R3 (1.0) | R8 |
+| figure | 1.1 target | R3 (1.0) | R9b |
 |---|---|---|---|
-| workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 51.6 mW (macros 5.1 mW from Liberty, was 21.8) |
-| standard cells placed | ≤ 58,000 | 61,957 | 56,687 |
-| cell area | ≤ 8,100 um2 | 8,339.4 um2 | 7,975.3 um2 |
-| setup WNS, func, SS | ≥ +8 ps | +10.6 ps | +6.1 ps |
-| hold WNS, func, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | +18.8 / +16.0 / +7.8 ps |
-| hold WNS, shift, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | −109.2 / −91.3 / −87.3 ps (51 endpoints) |
-| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 331.2 / 45.0, 230.8 / 38.0 ps |
-| clock slew at TT | ≤ 60 ps | 46.2 ps | 68.7 ps (16 pins of one pclk net) |
-| port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 20.9 ps (FF) |
-| IR drop | ≤ 3% | 2.38% | 2.02% |
-| workload power over the symbols alone (`make power-symbols`) | | not measured | not measured (R7b: 59.1 mW) |
+| workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 51.7 mW (macros 5.1 mW from Liberty, was 21.8) |
+| standard cells placed | ≤ 58,000 | 61,957 | 57,586 |
+| cell area | ≤ 8,100 um2 | 8,339.4 um2 | 8,062.5 um2 |
+| setup WNS, func, SS | ≥ +8 ps | +10.6 ps | +13.4 ps |
+| hold WNS, func and shift, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | +28.9 / +20.4 / +9.6 ps |
+| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 329.6 / 42.8, 230.2 / 37.7 ps |
+| clock slew at TT | ≤ 60 ps | 46.2 ps | 37.3 ps |
+| port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 21.1 ps |
+| IR drop | ≤ 3% | 2.38% | 2.03% |
+| SLVT share | ≤ 25% | 2.2% | 3.5% |
+| workload power over the symbols alone (`make power-symbols`) | | not measured | 55.4 mW over 94,729 ns (whole run 51.7 mW) |
 
 Open for release 1.1:
 
-- Shift-mode hold after the ECO (R8: −109.2 ps at SS, pclk registers into the
-  clk_core access registers behind a register gate). The flow's shift session
-  did not time registers behind clock gates, because OpenSTA passes no edge
-  through an ICG whose SE is held at 1. e029f91 takes the gates' SE pins as 0
-  there; on R8's database that session then repaired to +10.0 ps, but no
-  routed block has it yet.
-- Clock slew at TT: 68.7 ps on 16 register clock pins of one level-3 net of
-  pclk's tree (`clknet_3_7_0_pclk_regs`, 20 loads over 45 um). The tree
-  stage now buffers a group of eight or more registers more than 25 um from
-  its clock buffer (fdbf731; trial C2 buffers that net), but no routed block
-  has it yet.
-- Setup at SS +6.1 ps and functional hold at FF +7.8 ps are below the 8 ps
-  targets (sign-off passes both). The ECO's setup session gives a register a
-  clock delay buffer where sizing stops short (6bd478c); the lane path that
-  now limits setup had read +10.3 ps in that session.
-- The tree stage's latest sink moved from 338 ps (trial C1) to 371 ps in R8,
-  and balancing then added 573 delay buffers (C1: 345); the cause is not
-  known.
-- The ECO route's first attempt stopped on DRT-1231 in R7 and in R8. From the
-  second attempt on it now routes every signal net again (a6495f4); in a clean
-  run that takes about as long as the flow's own detailed route.
-- A clean development run of the present main, then the release run with new
-  views, integration notes, port timing table, `runs/signoff.csv` and the
-  1.1 column of `runs/cells.rst`. The
-  committed views are still release 1.0's, so `rebuilt` fails on a 1.1 block
-  until they are written again from it.
-- Two registers behind the `[[retimed]]` butterfly registers never change in
-  the rtl check's random cycles (R8); on R7b none of them did, and the check
+- The release run: a clean clone of the present main, with the locked files
+  beside it, through `make signoff` and `signoff run --release`. R9's routed
+  block was written again by the slew step before 3de1ac4, so the present ECO
+  stage has not yet run from routing to sign-off. A clean run takes about
+  four hours on eight threads, most of it the flow's detailed route and the
+  ECO's second route of every signal net.
+- The ECO's first, incremental route stopped on DRT-1231 in R7, R8 and R9;
+  the second attempt routes every signal net again.
+- Functional and shift hold at FF (+9.6 ps) is the smallest margin against
+  the 8 ps target; the ECO's repair ended at +15 ps before its route.
+- The tree stage's latest sink moved from 338 ps (trial C1) to 371 ps in R8
+  and R9, and balancing then added 575 delay buffers (C1: 345); the cause is
+  not known.
+- The rtl check rests 27 of 19,869 compare points, among them registers
+  behind the `[[retimed]]` butterfly registers, on its random cycles (R9).
+  On R8 two of them never changed there; on R7b none did, and the check
   stopped with an error. Their equivalence rests on the random runs and on the
   project's bench builds' constant checks.
 - Not built: input port registers on leaves of their own (R18), a wider
@@ -170,8 +166,10 @@ connect, supply, clock, reset, test and time the block.
 
 ## Open items
 
-- No check fails, so there is no `signoff/pending`. `runs/signoff.csv` holds
-  the figures that R3 recorded.
+- There is no `signoff/pending`: no locked limit was found to misstate the
+  requirements, and release 1.0's run R3 passed every check.
+  `runs/signoff.csv` now holds the figures that R9 recorded for release 1.1
+  (R9b's equal them to 0.001%); those of R3 are in f6febf5.
 - The smallest margins, with what sets them (`runs/signoff.rst`, R3): setup at
   SS +10.6 ps on the lane product path from the sequencer's H beat register
   into a lane's first sum register, restored by the ECO stage's setup repair
@@ -242,7 +240,7 @@ connect, supply, clock, reset, test and time the block.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, its vector generator and vectors (generated by `tb/gen_vectors.py`), simulation models of the kit cells for own runs |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `views/` | hand-off LEF, Liberty of both modes at SS and FF, and SDC of both modes, generated by `make views` from the routed block (run R3) |
+| `views/` | hand-off LEF, Liberty of both modes at SS and FF, and SDC of both modes, generated by `make views` from the routed block (run R9b; the LEF equals release 1.0's) |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's floorplan, power grid, scan, clock tree, repair and ECO scripts, hand-off views |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | CI steps, floorplan, scan and layout check, clock insertion and skew, netlist simulations, feed points, views and their read-back checks, port timing table, layout picture |
@@ -293,7 +291,9 @@ insertion and skew script at SS and FF, the floorplan and layout check on the
 routed block and on its damaged copies, the reset and scan simulations on the
 final netlist, `signoff run signoff/srr.toml` in full, and the read-back of
 the SDC views. It took 2 h 10 min on eight threads from a clean clone (run
-R3), 2 h 20 min in run R4. `make signoff
+R3), 2 h 20 min in run R4. With the release 1.1 flow it took 3 h 56 min
+in run R9 (layout 6,013 s, ECO stage 5,735 s with its second route of every
+signal net, sign-off 1,720 s). `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 ## Tools
