@@ -291,7 +291,7 @@ insertion and skew script at SS and FF, the floorplan and layout check on the
 routed block and on its damaged copies, the reset and scan simulations on the
 final netlist, `signoff run signoff/srr.toml` in full, and the read-back of
 the SDC views. It took 2 h 10 min on eight threads from a clean clone (run
-R3), 2 h 20 min in run R4. With the release 1.1 flow it took 3 h 56 min
+R3), 2 h 20 min in run R4. With the release 1.1 flow it took 3 h 57 min
 in run R9 (layout 6,013 s, ECO stage 5,735 s with its second route of every
 signal net, sign-off 1,720 s). `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
