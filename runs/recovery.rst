@@ -502,7 +502,11 @@ session of its own that writes no database; on E2's routed block the two
 sessions leave every wire as it was, and the parasitics extracted from the
 ordered wires equal those from the original ones, so R9b's views and timing
 stand for the block that the present flow builds. R9's routed block before the
-slew step was overwritten, so the fixed step has not run on it.
+slew step was overwritten, so the fixed step has not run on it. On E2's routed
+block (R8's, routed by the ECO of 6bd478c) the two sessions of 3de1ac4 swapped
+the same driver (6 loads within 2% there, none after), left every wire as it
+was, and after the flow's final report and GDS sign-off's ``lvs`` (7 of 7) and
+``routing`` (``--only``, four and six threads) passed.
 
 ============================================  ===============  =====================  ================
 figure (sign-off, R9b)                        release 1.0, R3  R9b                    1.1 target

@@ -78,8 +78,9 @@ run on its routed block and every step after the ECO again (R9b): 12 of 13
 steps passed, and sign-off ended `SIGNOFF FAIL srr: 26 passed; failed:
 routing, drc, lvs, rebuilt`. The slew step had written its database after an
 extraction that orders the wires, which took the wires' patches and 6 short M2
-wires out of the GDS; 3de1ac4 extracts in a session of its own, and the
-extracted parasitics of the ordered and the original wires are equal. The
+wires out of the GDS; 3de1ac4 extracts in a session of its own (on E2's
+routed block sign-off's lvs and routing then passed), and the extracted
+parasitics of the ordered and the original wires are equal. The
 views in `views/`, the port timing table and `runs/signoff.csv` are R9's.
 Figures of R9b from sign-off, against release 1.0:
 
