@@ -187,7 +187,9 @@ module srr_apb_regs (
   // twiddle table handshake
   assign table_done = table_wait && tw_request && acknowledge_seen;
   assign table_error = table_wait && !table_done && core_reset_seen;
-  assign table_start = table_wait && !tw_request && !acknowledge_seen && !core_reset_seen;
+  // PWRITE and PWDATA carry meaning only while PSEL is high: a master reset
+  // drops PSEL before the synchronized reset ends the wait
+  assign table_start = table_wait && psel && !tw_request && !acknowledge_seen && !core_reset_seen;
 
   // held for the core, loaded only for a new access
   always_ff @(posedge pclk) begin
