@@ -195,8 +195,10 @@ Registers
 
 Registers are 32 bits on APB3. Reads of reserved bits return 0 and writes to
 them are ignored. An access to an address not listed completes at once with
-PSLVERR, reads 0 and changes nothing. Outside the APB reset every access other
-than to TW_DATA completes with PREADY high in its first access cycle.
+PSLVERR, reads 0 and changes nothing. Writes to ID, TW_RDATA_HI and other
+read-only bits are ignored and complete without PSLVERR. Outside the APB reset
+every access other than to TW_DATA completes with PREADY high in its first
+access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -251,17 +253,23 @@ than to TW_DATA completes with PREADY high in its first access cycle.
      - 0
      - 6:0 bits 38 to 32 of the last table read
 
-An event that sets a STATUS bit in the same pclk cycle as a write of 1 to that
-bit leaves the bit set. irq is a register, updated one pclk edge after STATUS or
+An event is raised when its unit uses the beat (the mapper for HDR_ERR and
+CW_LEN_ERR, the channel store for CHAN_LEN_ERR, the sequencer for
+GRID_LEN_ERR), which can be long after the beat was taken. An event that sets
+a STATUS bit in the same pclk cycle as a write of 1 to that bit leaves the bit
+set. irq is a register, updated one pclk edge after STATUS or
 IRQ_ENABLE changes.
 
 Twiddle table access
 --------------------
 
 An access to TW_DATA holds PREADY low until the core has performed it in a
-cycle in which the engine does not read the table, which takes at most a few
-pclk cycles while a pass runs. The engine never waits for APB. Accesses to the
-table complete in order, one at a time.
+cycle in which the engine does not read the table, which takes at most five
+pclk cycles with PREADY low at the rated clocks, four when the engine leaves
+the table free: the request's and the acknowledge's two-stage synchronizers,
+three clk_core cycles in the table, and a wait of at most one butterfly. The
+engine never waits for APB. Accesses to the table complete in order, one at a
+time.
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1
@@ -276,11 +284,13 @@ table complete in order, one at a time.
    * - core reset while a TW_DATA access waits
      - the access is released with PSLVERR. A write that the core had already
        performed has stored the complete held word, so a word is never partly
-       written
+       written. TW_ADDR and TW_RDATA_HI keep their values
    * - APB reset while a TW_DATA access waits
      - the transfer ends with the APB reset. A write that the core has already
-       started stores the complete held word. The next access waits until the
-       core has lowered its acknowledge
+       started stores the complete held word, and a read changes no word. An
+       access starts only while PSEL is high, so a master reset that drops PSEL
+       first starts none. The next access waits until the core has lowered its
+       acknowledge
    * - access in the first pclk cycle after presetn rises
      - waits with PREADY low while the synchronized APB reset is still active
        (two pclk edges), then is performed normally. A table access may also
@@ -337,12 +347,13 @@ Resets in mid-transfer
      - the reset takes effect, because the stall's clock gates are forced open
        during the core reset
    * - core reset with an event in flight to pclk
-     - no event is reported from the start of either reset until three pclk
-       cycles after both have ended. An event raised before the reset or
-       inside that window may be reported after the window or lost
+     - no event is reported while either reset is active as seen in pclk, and
+       for three pclk cycles after both have ended. An event raised before the
+       reset or inside that window may be reported after the window or lost
    * - APB reset during traffic
-     - CTRL.ENABLE becomes 0, the current symbol's headers already taken are
-       completed, and the mapper then waits for ENABLE
+     - CTRL.ENABLE becomes 0. Users that the mapper has started are
+       completed. The mapper then waits for ENABLE at its next header, even
+       inside a symbol, and the echo waits with it
    * - an AXI beat offered in the first clk_core cycle after the core reset
        ends
      - taken if tready is high in that cycle. tready is low throughout the

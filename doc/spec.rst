@@ -87,7 +87,8 @@ announced by a header with an RB count of zero and the last-user flag set.
      - last header of the symbol
    * - 26
      - slot_first
-     - the symbol is the first of a slot
+     - the symbol is the first of a slot, read from the symbol's first header
+       only
    * - 63:27
      - reserved
      - ignored
@@ -119,7 +120,9 @@ decodes nothing.
 
 The mapper starts a new header only while CTRL.ENABLE, synchronized into
 ``clk_core``, is set. A change of ENABLE therefore takes effect at the next
-header, never inside a user.
+header, even inside a symbol, but never inside a user. While ENABLE is 0 the
+port may take one header and hold it. It is started when ENABLE is set again,
+and only a core reset discards it.
 
 Symbol mapping
 --------------
@@ -335,7 +338,13 @@ directory entry of size N = 12·M and holds in bits 10 to 0 the base address of
 that size's segment. Word base + r of a segment holds, for r = 0 to floor(N/8),
 cos(2πr/N) in bits 35 to 18 and sin(2πr/N) in bits 17 to 0, each unsigned and
 equal to round(2^17·value), so 131,072 can occur. Bits 38 to 36 are not read by
-the engine. Words 0 and those of unused sizes are free for software.
+the engine. Words 0 and those of unused sizes are free for software. Bits 38
+to 11 of a directory word are ignored. Segment addresses are taken modulo
+2,048.
+
+The table holds the segments of the sizes in use (all 53 sizes need 7,189
+words). A size's directory word and segment may be rewritten once the last
+echo beat of the last symbol that uses the size has left the block.
 
 To read W_N^e the engine takes the quadrant Q = e / (N/4) and r = e − Q·N/4.
 If 8r ≤ N it reads word base + r as (c, s), else word base + N/4 − r as (s, c).
@@ -505,7 +514,9 @@ Each reset pin is active low and is sampled by a two-register synchronizer
 (``srr_reset_sync``) in its own clock, so that both its assertion and its
 release are synchronous. Every register other than the synchronizers has a
 synchronous reset. In test_mode the synchronizers are bypassed. Each domain's
-synchronized reset is synchronized again into the other domain.
+synchronized reset is synchronized again into the other domain. Either clock
+may stop while the other runs. Events then wait for pclk, and a TW_DATA access
+waits for clk_core.
 
 Crossings
    Control levels (CTRL.ENABLE) pass through ``srr_sync``. A twiddle access
@@ -514,14 +525,16 @@ Crossings
    the core performs the access in a free table cycle, holds the read data in
    registers without reset and raises an acknowledge; the pclk side then ends
    the APB transfer and lowers the request, and the core lowers the
-   acknowledge. The held registers are loaded only for a new access, so a reset
-   of either side never changes what the other side may still be using.
+   acknowledge. The held registers are loaded only for a new access and only
+   while PSEL is high, so a reset of either side never changes what the other
+   side may still be using, and an APB master reset that drops PSEL in
+   mid-access loads nothing from the idle bus.
    Events (HDR_ERR, CW_LEN_ERR, CHAN_LEN_ERR, GRID_LEN_ERR) cross by toggles
    with an acknowledge. The core keeps one pending bit per event and sends the
    next toggle only after the previous one has been acknowledged from pclk, so
    events closer together than a pclk period merge into one and none is lost.
-   A destination reports no event while either reset is active and for three
-   of its own cycles after.
+   No event is reported while either reset is active as seen in pclk, and for
+   three pclk cycles after both have ended.
    The crossings assume no ratio between the two clock frequencies. The
    testbench also runs with clk_core at 3 ns.
 
@@ -537,15 +550,19 @@ Core reset alone
 
 APB reset alone
    The registers take their reset values, so CTRL.ENABLE is 0 and the mapper
-   starts no new header. Users and symbols already in the block are completed.
+   starts no new header. Users that the mapper has started are completed. The
+   mapper then waits for ENABLE at its next header, even inside a symbol, and
+   the echo waits with it.
    A twiddle request is withdrawn. An access that the core has already started
    completes in the table with the held address and data.
 
 Minimum lengths
    core_rst_n and presetn must each stay low for at least five pclk cycles
-   (50 ns, 55 clk_core cycles). This lets the other domain's synchronizer see
+   (50 ns, 56 clk_core cycles). This lets the other domain's synchronizer see
    the reset for at least three of its cycles and clears every pipeline,
-   which needs one edge after the two synchronizer edges.
+   which needs one edge after the two synchronizer edges. These lengths hold
+   with clk_core at 10 ns or faster. With a slower clk_core each reset must
+   also stay low for five clk_core cycles.
 
 Modes
    In ``func`` scan_en and test_mode are 0. In ``shift`` both are 1 and the
