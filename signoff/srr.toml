@@ -133,6 +133,11 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/table_read_data_reset.patch"
 fails = "bench:run/test=handshake"
 
+# a table access started while PSEL is low
+[[fault]]
+patch = "tests/faults/table_start_without_psel.patch"
+fails = "bench:run/test=handshake"
+
 [[fault]]
 patch = "tests/faults/event_toggle_per_pulse.patch"
 fails = "bench:run/test=headers"

@@ -124,7 +124,7 @@ Open for release 1.1:
   specification's SRAM estimate.
 - The symbols-only window of `signoff/srr_symbols.toml` starts at a time
   entered by hand: the first grid beat's clock edge was read from a probe of
-  the RTL bench that is not in the repository, since the locked bench does not
+  the RTL bench that is not in the repository, since the bench does not
   print it. It must be derived again if the bench, its vectors or the APB
   timing change.
 
