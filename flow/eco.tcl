@@ -14,6 +14,14 @@ global_route -start_incremental
 # clock arrival, which the constraints choose when they are read
 eco_read_parasitics $::env(ECO_SPEF)
 
+# slew on the routed wires. The layout stage repairs slew 10% under each limit with placement and global-route
+# parasitics, and routing can take a net past the limit: R10's routed block had a BUFx10 with 62 loads at 347 ps
+# against 320, beyond what the slew step's SLVT twin mends. Here the repair reads the routed block's extracted
+# parasitics and aims 5% under each limit; its buffers and resized cells are legalized and routed with the hold cells
+repair_design -slew_margin 5 -verbose
+puts "slew after the repair on routed parasitics"
+report_check_types -max_slew -violators
+
 # delay cells for hold, as in the clock tree stage. The route after this session moves slack again: on R8 a 10 ps
 # hold margin here gave +7.8 ps at FF in sign-off, and a 10 ps setup margin kept in the hold repair let setup end at
 # +6.1 ps. Both repairs keep 15 ps of hold and setup; many of the scan chains' short links and of the functional

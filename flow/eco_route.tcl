@@ -31,9 +31,9 @@ dict for {name net} $nets {
 }
 puts "eco_route: pins without access point in earlier attempts: [dict size $pins], nets routed again for them: [dict size $nets]"
 
-# from the second attempt on (ECO_ROUTE_ALL), every signal net is routed again along its global route guides:
-# on R8's block four attempts that unrouted only the reported cells' nets each stopped on another pin, in the
-# router's second optimization pass. Clock nets keep their wires, so the tree's routing stays as built
+# with ECO_ROUTE_ALL (the flow's setting), every signal net is routed again along its global route guides: on R8's
+# block four attempts that unrouted only the reported cells' nets each stopped on another pin, in the router's
+# second optimization pass. Clock nets keep their wires, so the tree's routing stays as built
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   set unrouted 0
   set unguided 0

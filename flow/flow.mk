@@ -129,7 +129,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_lib.tcl
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/srr/eco $(FLOW_WORK)/reports/asap7/srr/eco $(FLOW_WORK)/objects/asap7/srr/eco
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_setup.odb $(ECO_RESULTS)/6_eco_snapshot.tcl $(ECO_RESULTS)/6_eco_critical.tcl \
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_routed_failed.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_setup.odb $(ECO_RESULTS)/6_eco_snapshot.tcl $(ECO_RESULTS)/6_eco_critical.tcl \
 	  $(ECO_RESULTS)/6_eco_placed.odb $(FLOW_WORK)/logs/asap7/srr/eco/6_0_eco_route_*.log
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -138,10 +138,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_setup.tcl flow
 	$(MAKE) --no-print-directory eco-route
 	$(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl ECO_SLEW_STEP=extract RUN_LOG_NAME_STEM=6_0_eco_slew_extract \
 	  && $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl ECO_SLEW_STEP=swap RUN_LOG_NAME_STEM=6_0_eco_slew \
-	  || { rm -f $(ECO_RESULTS)/6_1_fill.odb; exit 1; }
+	  || { mv -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_routed_failed.odb; exit 1; }
 
-# detailed routing of the ECO, again after DRT-1231 (a pin without access point) with those pins' nets unrouted and,
-# from the second attempt on, every signal net routed again along its guides; any other failure, or a fourth
+# detailed routing of the ECO with every signal net routed again along its guides, since the incremental route
+# stopped on DRT-1231 (a pin without access point, on a net that the ECO had not touched) in R7, R8, R9 and R10, each
+# time after 10 to 30 minutes; again after DRT-1231 with those pins' nets unrouted. Any other failure, or a fourth
 # DRT-1231, stops it
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/srr/eco
 
@@ -149,7 +150,7 @@ eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_LOGS)/6_0_eco_route_*.log
 	for try in 1 2 3 4; do \
 	  $(FLOW_MAKE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$try \
-	    ECO_ROUTE_ALL=$$([ $$try -gt 1 ] && echo 1 || echo 0) && break; \
+	    ECO_ROUTE_ALL=1 && break; \
 	  grep -q "ERROR DRT-1231" $(ECO_LOGS)/6_0_eco_route_$$try.log || exit 1; \
 	done
 	test -s $(ECO_RESULTS)/6_1_fill.odb
