@@ -78,9 +78,9 @@ tree, and every exception keeps its reason beside it.
 netlist, the SPEF view and the kit Liberty of one corner. It fails on any
 warning while the file is read, on an endpoint or input left without a bound,
 and on any port path whose slack differs by more than 0.1 ps from the sign-off
-run. On run R9b every port path of both modes matched sign-off at SS and FF to
-within 0.000 ps (1,288 and 1,276 paths in the functional mode, 1,640 and
-1,628 in the shift mode). ``make views-check-fault`` shows that the check
+run. On run R10b every port path of both modes matched sign-off at SS and FF
+to within 0.000 ps (1,295 and 1,290 paths in the functional mode, 1,647 and
+1,640 in the shift mode). ``make views-check-fault`` shows that the check
 fails on constraints with the two corners' clk_core registers exchanged and on
 a misspelled register name, and that the LEF check fails on an abstract
 without its M5 obstruction and on one with M9 obstructed.
@@ -147,17 +147,17 @@ more often than this lowers the block's drop.
      - measured
    * - static drop on VDD, functional workload
      - 3%
-     - 2.03% (14.2 mV), estimate
+     - 1.95% (13.7 mV), estimate
    * - static drop on VSS, functional workload
      - 3%
-     - 1.82% (12.8 mV), estimate
+     - 2.09% (14.6 mV), estimate
 
-The figures were measured by sign-off on run R9b, at 51.7 mW. The SRAM
+The figures were measured by sign-off on run R10b, at 51.9 mW. The SRAM
 power in them rests on the macros' typical Liberty and on the estimates of
 3 mW for each 2048x39 and 6 mW for each 256x256 macro, so they are
-estimates. The largest drop on both rails lies at a clk_core tree buffer in
-the band below the macro row (``clkbuf_3_0_0_clk_core_regs``, 96.3, 84.5 um
-on VDD and 96.3, 84.8 um on VSS).
+estimates. The largest drops lie at clk_core tree buffers: on VSS at
+``clkbuf_delay_23`` (96.3, 47.5 um), below the macro row, and on VDD at
+``clkbuf_leaf_26_clk_core_regs`` (210.9, 204.9 um), at the top edge.
 
 Clocks
 ------
@@ -175,13 +175,13 @@ Clocks
      - 904.2 ps (func), 10 ns (shift)
      - at most 350 ps
      - at most 80 ps
-     - 329.6 ps at SS, 230.2 ps at FF
-     - 42.8 ps at SS, 37.7 ps at FF
+     - 340.1 ps at SS, 237.9 ps at FF
+     - 47.6 ps at SS, 38.0 ps at FF
    * - pclk
      - 10 ns
      -
      -
-     - mean register arrival 188.0 ps at SS, 128.2 ps at FF
+     - mean register arrival 191.7 ps at SS, 131.4 ps at FF
      - not measured
 
 clk_core and pclk are asynchronous in the functional mode. Every path between
@@ -195,7 +195,7 @@ tree to it.
 
 The clk_core figures are the project's clock script over every flop and
 macro clock pin, and the pclk figures sign-off's mean arrival at its
-registers, both on run R9b with extracted parasitics.
+registers, both on run R10b with extracted parasitics.
 
 Each SRAM macro's clock pin is driven by a clock gate of its own (ICGx8DC,
 SLVT) placed beside the macro on the clk_core register tree and enabled by the
@@ -299,7 +299,7 @@ against its clock.
 Timing views
 ------------
 
-The figures below are read from the committed Liberty views of run R9b by
+The figures below are read from the committed Liberty views of run R10b by
 ``make views-table``. The insertion delay is the clock tree path of each clock
 port, early and late. Setup and hold are the largest of the interface's
 inputs, and clock to output is the range over its outputs at the load of the

@@ -17,12 +17,15 @@ run T1, whose database gave the table; R3 rebuilt it from the same inputs).
      - R3
      - R7, before the ECO
      - R9, release 1.1 development run
+     - R10b, release 1.1
    * - logic (synthesized gates, clock gates, synchronizers)
      - 47,175
      - 47,175
      - 47,409
      - 42,780
+     - 42,934
    * - registers (scan flops)
+     - 6,224
      - 6,224
      - 6,224
      - 6,224
@@ -32,7 +35,9 @@ run T1, whose database gave the table; R3 rebuilt it from the same inputs).
      - 12
      - 12
      - 12
+     - 12
    * - lockup latch
+     - 1
      - 1
      - 1
      - 1
@@ -42,37 +47,45 @@ run T1, whose database gave the table; R3 rebuilt it from the same inputs).
      - (in repair)
      - 89
      - 87
+     - 91
    * - port buffers (inputs, outputs, scan ports)
      - 617
      - 617
      - 617
+     - 616
      - 616
    * - slew, capacitance and fanout repair
      - 3,687
      - 3,695
      - 2,992
      - 3,330
+     - 3,043
    * - setup repair
      - 275
      - 323
      - 169
      - 310
+     - 242
    * - clock tree: buffers / balancing delay buffers / balancing loads
      - 311 / 113 / 141
      - 313 / 346 / 155
      - 307 / 346 / 112
      - 478 / 575 / 230
+     - 484 / 723 / 212
    * - hold buffers: register data inputs / scan inputs / SRAM inputs / crossings
      - 4,686 / 2,658 / 451 / 71
      - 1,549 / 1,420 / 96 / 31
      - 1,125 / 104 / 2 / 0
      - 2,161 / 717 / 14 / 51
+     - 2,153 / 823 / 15 / 45
    * - standard cells, sign-off's count
      - 66,422
      - 61,957
      - 59,509
      - 57,586
+     - 57,618
    * - taps and end caps
+     - 8,018
      - 8,018
      - 8,018
      - 8,018
@@ -89,6 +102,12 @@ the ECO stage. Its logic includes the 44 register clock gates from synthesis and
 the seven macro clock gates (synthesis gives 53,373 cells), and its hold buffers
 include the ECO stage's 1,076 (112 delay cells split off critical nets ahead of
 scan inputs, 952 shift-mode and 12 functional hold buffers, at 15 ps margins).
+
+R10b is the release run of 1.1 (``runs/signoff.rst``), counted the same way.
+Sign-off counts 53,546 synthesized cells. Its ECO stage added or resized
+1,198 cells: 23 resized for setup, one slew repair buffer on the routed
+parasitics, 76 delay cells split off critical nets ahead of scan inputs, 1,092
+shift-mode and 7 functional hold buffers.
 
 Synthesis gives 58,492 cells, of which 5,090 are buffers that the floorplan
 stage removes, so 53,411 logic cells, registers and ties enter placement. The

@@ -264,6 +264,30 @@ then.
      - 57,586
      - 8,063
      - 56,239
+   * - R10
+     - 3
+     - make signoff from a clean clone of 768753f (PSEL in the table handshake's start) beside the locked files, bench and records of 3394b1e pulled in before sign-off; ECO stopped in its slew step (a net at 348 ps that the SLVT twin could not mend, already at 347 ps in the layout stage's final report)
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     - 53,546
+     -
+     -
+     - 56,239
+   * - R10b
+     - 3
+     - R10's checkout at 77675df (slew repair on routed parasitics in the ECO's hold session, one route of every signal net), make signoff again from the ECO stage on R10's layout: SIGNOFF PASS, 30 passed
+     - +11.7 (sign-off)
+     - 0
+     - +11.3 func and shift (FF)
+     - 0
+     - 0 (router and deck)
+     - 53,546
+     - 57,618
+     - 8,075
+     - 56,239
 
 From P5 on, slack is sign-off's, with extracted parasitics and propagated
 clocks, and overflow and DRC are the global router's and the kit's deck.
@@ -271,7 +295,7 @@ Cells placed count standard cells without taps and end caps, except where
 marked. Records of the
 runs are in sizing.rst (P1, P2), placement.rst (P3), clock_tree.rst (P4 and
 the tree of P5), signoff.rst (P5, and the make signoff runs R1, R2, T1, R3 and
-R4) and recovery.rst (T2 to T7, R5 to R7, R7b, trials C1, E1 to E4, R8 and R9). The cells of R3 by class are in cells.rst.
+R4, and the release 1.1 runs R10 and R10b) and recovery.rst (T2 to T7, R5 to R7, R7b, trials C1, E1 to E4, R8 and R9). The cells of R3, R9 and R10b by class are in cells.rst.
 Cells placed from R1 on are sign-off's count. The placement picture of P3 is
 placed.png, and routed.png is the routed block of R3 from the flow's final
 report.

@@ -571,3 +571,154 @@ longer than in R3, 8,427 s (2 h 20 min) in all.
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS srr: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Release run of 1.1 (R10, R10b): SIGNOFF PASS
+--------------------------------------------
+
+R10 is ``make signoff SIGNOFF_ARGS=--record`` on eight threads from a clean
+clone of 768753f, the commit that starts a table access only while PSEL is
+high, with the locked files beside it and an empty build folder. The bench
+case of that fix, its fault and the document changes (3394b1e, nothing that
+the layout reads) were pulled into the clone while the layout stage ran.
+Layout took 5,583 s: synthesis 53,546 cells, setup −2.9 ps after placement,
+the tree's sinks from 338.0 to 383.0 ps after balancing with 17 far-register
+buffers, setup −7.0 and hold +4.8 ps after the tree's repair, 0 router
+violations.
+
+R10's ECO stage (6,061 s) failed in its slew step. Its setup session took the
+routed block from −5.6 to +15.3 ps (23 cells resized), its hold session split
+76 scan inputs off critical nets and added 1,092 shift-mode and 7 functional
+hold buffers (hold +15.0 ps), and its incremental route stopped on DRT-1231
+(``u_apb.tw_address[10]/D``) after 30 minutes; the route of every signal net
+then ended with 0 violations. The slew step found the 62 loads of
+``place11229`` (BUFx10) at up to 348.2 ps against 320, and its SLVT twin left
+34 of them over, so the step stopped as it must. The layout stage's final
+report already showed the net at 347 ps: the layout repairs slew 10% under the
+limit on global-route parasitics, and routing took this net 20% past its
+estimate.
+
+77675df runs ``repair_design`` 5% under each limit on the routed block's
+extracted parasitics in the ECO's hold session, and routes every signal net
+from the first attempt. R10b is ``make signoff`` again in R10's checkout at
+that commit: the layout was up to date (12 s), and every step from the ECO
+stage on ran again. The slew repair found that one net and buffered it; the
+route of every signal net took 55 minutes and ended with 0 violations; the
+slew step then found no pin within 2% of the limit. The rebuilt views were
+copied into the checkout's ``views/`` (``make views-update``) after the views
+step and before sign-off, and committed as they were::
+
+   SIGNOFF PASS srr: 30 passed; not applicable: frozen, antenna, levels, record
+   13 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - R10 (s)
+     - R10b (s)
+   * - layout
+     - 5,583
+     - 12 (up to date)
+   * - eco
+     - 6,061, failed in the slew step
+     - 3,870
+   * - views
+     -
+     - 190
+   * - clock-tree, clock-tree-skew-fault
+     -
+     - 44, 15
+   * - cell-classes, final-check, check-faults
+     -
+     - 5, 10, 159
+   * - sim-reset-final, sim-scan-final
+     -
+     - 26, 109
+   * - signoff-run
+     -
+     - 1,531
+   * - views-check, views-check-fault
+     -
+     - 91, 36
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or 1.1 target
+     - R3 (1.0)
+     - R10b (1.1)
+   * - setup WNS, func, SS / TT / FF (ps)
+     - ≥ 0, 1.1: ≥ +8 at SS
+     - +10.6 / +149.8 / +220.0
+     - +11.7 / +137.8 / +204.1
+   * - hold WNS, func and shift, SS / TT / FF (ps)
+     - ≥ 0, 1.1: ≥ +8 each
+     - +10.2 / +8.6 / +9.0
+     - +23.8 / +21.9 / +11.3
+   * - setup WNS, shift, SS / TT / FF (ps)
+     - ≥ 0
+     - +1,527 / +1,651 / +1,721
+     - +1,491 / +1,628 / +1,704
+   * - clk_core insertion and skew, own script, SS / FF (ps)
+     - ≤ 350, ≤ 80
+     - 322.9 and 68.4 / 248.8 and 63.7
+     - 340.1 and 47.6 / 237.9 and 38.0
+   * - clk_core mean arrival, SS / TT / FF (ps), sign-off
+     -
+     - 288.6 / 232.2 / 202.5
+     - 319.5 / 252.2 / 217.4
+   * - pclk mean arrival, SS / FF (ps), sign-off
+     -
+     - 135.7 / 96.3
+     - 191.7 / 131.4
+   * - port registers from the mean arrival, func, worst corner (ps)
+     - ≤ 45.2
+     - 37.4 (FF)
+     - 26.4 (SS)
+   * - clock slew at TT (ps)
+     - ≤ 60
+     - 46.2
+     - 48.7
+   * - static IR drop, VDD / VSS
+     - ≤ 3%
+     - 2.38% / 2.22%, 72.1 mW
+     - 1.95% / 2.09%, 51.9 mW
+   * - DRC, LVS, router markers
+     - clean
+     - 0, pass, 0
+     - 0, pass, 0
+   * - cells placed, cell area, utilization
+     - 1.1: ≤ 58,000, ≤ 8,100 um2
+     - 61,957, 8,339 um2, 55.3%
+     - 57,618, 8,075 um2, 54.8%
+   * - workload power at TT
+     - 1.1: ≤ 60 mW
+     - 72.1 mW
+     - 51.9 mW
+   * - SLVT share, own check
+     - ≤ 25%
+     - 2.2%
+     - 3.3% (1,897 of 57,618)
+   * - wire length, vias
+     -
+     - 337,865 um, 629,311
+     - 318,702 um, 572,160
+   * - lines, branches, mutants, faults
+     - 90%, 90%, 85%, 70%
+     - 99.4%, 99.2%, 96.7%, 95.0%, 17 of 17
+     - 99.4%, 99.2%, 96.7%, 95.0%, 18 of 18
+
+The smallest margins. Functional and shift hold at FF, +11.3 ps, is the
+closest to the 8 ps target; the ECO's repair ended at +15.0 ps before its
+route. Setup at SS is +11.7 ps, 3.6 ps under the setup session's +15.3 ps.
+Insertion delay at SS, 340.1 ps, is 9.9 ps inside its limit, 10.5 ps later
+than R9's (329.6 ps); the tree's latest sink after balancing was 383.0 ps
+(R9: 370.8 ps). The worst clock slew at TT, 48.7 ps, is on the sequencer's
+gated leaf (``u_seq.window_1_i[0]``), and the worst data slew at SS
+303.4 ps at ``gen_lane[1].u_lane.carry_q[15]/SE``. The largest drops lie at
+clock buffers: VSS 14.6 mV at ``clkbuf_delay_23`` (96.3, 47.5 um), VDD
+13.7 mV at ``clkbuf_leaf_26_clk_core_regs`` (210.9, 204.9 um).
+``make views-check`` matched sign-off to 0.000 ps on 1,295 and 1,290 port
+paths of the functional mode (SS, FF) and 1,647 and 1,640 of the shift mode.
+runs/routed_r10.png is R10b's routed block after the ECO stage.

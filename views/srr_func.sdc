@@ -29,12 +29,12 @@ if {![info exists srr_corner] || $srr_corner ni {ss ff}} {
 }
 switch $srr_corner {
   ss {
-    set core_clock_pin {u_chan.h_odd[144]$_DFFE_PP_/CLK}
-    set apb_clock_pin {u_apb.tw_wdata[20]$_DFFE_PP_/CLK}
+    set core_clock_pin {gen_lane[1].u_lane.carry_i[9]$_DFF_P_/CLK}
+    set apb_clock_pin {u_apb_reset.stage1$_DFF_P_/CLK}
   }
   ff {
-    set core_clock_pin {u_echo.echo_tdata[32]$_DFF_P_/CLK}
-    set apb_clock_pin {u_apb.tw_wdata[2]$_DFFE_PP_/CLK}
+    set core_clock_pin {u_dft.u_bfly.partial[179]$_DFF_P_/CLK}
+    set apb_clock_pin {u_apb.tw_address[9]$_DFFE_PP_/CLK}
   }
 }
 

@@ -22,14 +22,31 @@ and so did `signoff run --release` on its build.
 Figures below are R3's unless another run is named (records in `runs/`, bench
 runs by their plusargs).
 
-## Release 1.1 in progress
+## Release 1.1
 
-The main branch carries the changes of release 1.1 (area and power recovery)
-with the function, outline, modes, clocks, port budgets and testbench of
-release 1.0. It is not signed off yet: the development run R9 met every 1.1
-target in sign-off's figures, but no single clean run of the present main has
-passed sign-off (below). Release 1.0 stays buildable from f6febf5 with
+Release 1.1 (area and power recovery, with the APB fix below) is the present
+main. Its layout was built by run R10, `make signoff SIGNOFF_ARGS=--record`
+on eight threads from a clean clone of 768753f beside the locked files, and
+its ECO stage and every later step by run R10b, `make signoff` again in that
+checkout at 77675df, whose ECO stage repairs slew on the routed parasitics
+(R10's ECO had stopped in its slew step on one net at 348 ps against 320).
+R10b ended `SIGNOFF PASS srr: 30 passed` in both modes at SS, TT and FF, with
+lock judged, and all 13 of its steps passed; `signoff run --release` on its
+build is recorded in `runs/signoff.rst`. The views in `views/`, the port
+timing table and `runs/signoff.csv` are R10b's, copied into the checkout
+after its views step and before sign-off's `rebuilt` check. Nothing that the
+layout reads changed between 768753f and the present main but the ECO stage's
+scripts of 77675df. Release 1.0 stays buildable from f6febf5 with
 `make signoff`.
+
+Against release 1.0, release 1.1 changes the function in one point: the APB
+side starts a TW_DATA access's table handshake only while PSEL is high, so an
+APB master reset in the access's first cycle, which drops PSEL before the
+synchronized reset ends the wait, no longer writes the idle bus word into the
+table. `test=handshake` cuts a table read and a table write in eight phases
+of that cycle each, and the fault `table_start_without_psel` puts the earlier
+logic back for sign-off's faults check. The outline, modes, clocks and port
+budgets are release 1.0's. The implementation changes:
 
 - Each SRAM macro is clocked through a clock gate of its own, enabled by its
   registered chip enable, so it sees an edge only in a cycle with an access.
@@ -40,7 +57,7 @@ passed sign-off (below). Release 1.0 stays buildable from f6febf5 with
   through an ICG in place of its feedback multiplexers. The scan swap puts the
   gates on scan_en and names them after their registers' module. There are 44
   gates; registers behind the design's own gates keep their multiplexers.
-  Synthesis gives 53,373 cells against 58,492.
+  Synthesis gives 53,546 cells (R10) against 58,492.
 - Hold is repaired at TT as well as SS and FF, after the tree, after global
   routing and in the ECO stage.
 - Slew repair at placement and global routing aims 10% under each limit, and
@@ -53,9 +70,11 @@ passed sign-off (below). Release 1.0 stays buildable from f6febf5 with
   latest sink, and buffers only a leaf's own sinks where its net also feeds
   gates or far-register buffers; a group of eight or more registers more than
   25 um from its clock buffer gets a far-register buffer.
-- The ECO stage keeps 15 ps of setup and hold margin, routes in sessions of
-  its own, and routes every signal net again along its guides after the router
-  finds a pin without access point (DRT-1231). Its shift-mode hold repair
+- The ECO stage keeps 15 ps of setup and hold margin, repairs slew 5% under
+  each limit on the routed block's extracted parasitics, and routes every
+  signal net again along its guides in a session of its own (the incremental
+  route had stopped on DRT-1231, a pin without access point, in R7 to R10).
+  Its shift-mode hold repair
   times the registers behind clock gates, keeps off nets within 100 ps of
   their functional setup limit, and an endpoint that sizing leaves short gets
   a delay buffer ahead of its register's clock pin.
@@ -64,57 +83,45 @@ passed sign-off (below). Release 1.0 stays buildable from f6febf5 with
 - Area mapping of the cones off the critical units was tried and taken out
   (`runs/recovery.rst`).
 
-<img src="runs/routed_r9.png" alt="srr routed, run R9 after the ECO stage" width="420">
+<img src="runs/routed_r10.png" alt="srr routed, run R10b after the ECO stage" width="420">
 
 `runs/baseline.rst` holds the release 1.0 baseline tables (`make baseline`),
-and `runs/recovery.rst` the trial and development runs.
+`runs/recovery.rst` the trial and development runs of 1.1 (R9 the last), and
+`runs/signoff.rst` the release runs. Figures of R10b from sign-off, against
+release 1.0:
 
-Run R9 was `make signoff SIGNOFF_ARGS=--record` on eight threads from a clean
-clone of e521801 beside the locked files, with the ECO margins of 1d20413
-taken in before its ECO stage (6,013 s of layout, 5,735 s of ECO). Its first
-sign-off failed on slew at FF (14 loads of one net, 0.7 ps over) and on the
-views, which were still release 1.0's. The ECO's slew step (fc628dd) was then
-run on its routed block and every step after the ECO again (R9b): 12 of 13
-steps passed, and sign-off ended `SIGNOFF FAIL srr: 26 passed; failed:
-routing, drc, lvs, rebuilt`. The slew step had written its database after an
-extraction that orders the wires, which took the wires' patches and 6 short M2
-wires out of the GDS; 3de1ac4 extracts in a session of its own (on E2's
-routed block sign-off's lvs and routing then passed), and the extracted
-parasitics of the ordered and the original wires are equal. The
-views in `views/`, the port timing table and `runs/signoff.csv` are R9's.
-Figures of R9b from sign-off, against release 1.0:
-
-| figure | 1.1 target | R3 (1.0) | R9b |
+| figure | 1.1 target | R3 (1.0) | R10b (1.1) |
 |---|---|---|---|
-| workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 51.7 mW (macros 5.1 mW from Liberty, was 21.8) |
-| standard cells placed | ≤ 58,000 | 61,957 | 57,586 |
-| cell area | ≤ 8,100 um2 | 8,339.4 um2 | 8,062.5 um2 |
-| setup WNS, func, SS | ≥ +8 ps | +10.6 ps | +13.4 ps |
-| hold WNS, func and shift, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | +28.9 / +20.4 / +9.6 ps |
-| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 329.6 / 42.8, 230.2 / 37.7 ps |
-| clock slew at TT | ≤ 60 ps | 46.2 ps | 37.3 ps |
-| port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 21.1 ps |
-| IR drop | ≤ 3% | 2.38% | 2.03% |
-| SLVT share | ≤ 25% | 2.2% | 3.5% |
-| workload power over the symbols alone (`make power-symbols`) | | not measured | 55.4 mW over 94,729 ns (whole run 51.7 mW) |
+| workload power at TT (sign-off's power check) | ≤ 60.0 mW | 72.1 mW | 51.9 mW |
+| standard cells placed | ≤ 58,000 | 61,957 | 57,618 |
+| cell area | ≤ 8,100 um2 | 8,339.4 um2 | 8,074.9 um2 |
+| setup WNS, func, SS | ≥ +8 ps | +10.6 ps | +11.7 ps |
+| hold WNS, func and shift, SS / TT / FF | ≥ +8 ps each | +10.2 / +8.6 / +9.0 ps | +23.8 / +21.9 / +11.3 ps |
+| insertion and skew, SS / FF (own script) | ≤ 350 / 80 ps | 322.9 / 68.4, 248.8 / 63.7 ps | 340.1 / 47.6, 237.9 / 38.0 ps |
+| clock slew at TT | ≤ 60 ps | 46.2 ps | 48.7 ps |
+| port registers from the mean, worst corner | ≤ 45.2 ps | 37.4 ps | 26.4 ps |
+| IR drop, worst rail | ≤ 3% | 2.38% | 2.09% |
+| SLVT share | ≤ 25% | 2.2% | 3.3% |
+
+A clean `make signoff` of the present main is estimated at 3 h 15 min on
+eight threads from R10's layout (5,583 s) and R10b's later steps (6,098 s);
+no single run has gone through all of it at 77675df.
 
 Open for release 1.1:
 
-- The release run: a clean clone of the present main, with the locked files
-  beside it, through `make signoff` and `signoff run --release`. R9's routed
-  block was written again by the slew step before 3de1ac4, so the present ECO
-  stage has not yet run from routing to sign-off. A clean run takes about
-  four hours on eight threads, most of it the flow's detailed route and the
-  ECO's second route of every signal net.
-- The ECO's first, incremental route stopped on DRT-1231 in R7, R8 and R9;
-  the second attempt routes every signal net again.
-- Functional and shift hold at FF (+9.6 ps) is the smallest margin against
-  the 8 ps target; the ECO's repair ended at +15 ps before its route.
+- No clean clone of the present main has run `make signoff` from the start:
+  R10 built the layout at 768753f and R10b the rest at 77675df in the same
+  checkout.
+- Functional and shift hold at FF (+11.3 ps) is the smallest margin against
+  the 8 ps target; the ECO's repair ended at +15 ps before its route. Setup
+  at SS is +11.7 ps, and insertion delay at SS 340.1 ps, 9.9 ps inside its
+  limit.
 - The tree stage's latest sink moved from 338 ps (trial C1) to 371 ps in R8
-  and R9, and balancing then added 575 delay buffers (C1: 345); the cause is
-  not known.
-- The rtl check rests 27 of 19,869 compare points, among them registers
-  behind the `[[retimed]]` butterfly registers, on its random cycles (R9).
+  and R9 and 383 ps in R10, and balancing then added 575 and 723 delay
+  buffers (C1: 345); the cause is not known.
+- The rtl check rests 28 of 19,869 compare points, among them registers
+  behind the `[[retimed]]` butterfly registers, on its random cycles (R10b;
+  27 in R9).
   On R8 two of them never changed there; on R7b none did, and the check
   stopped with an error. Their equivalence rests on the random runs and on the
   project's bench builds' constant checks.
@@ -126,7 +133,9 @@ Open for release 1.1:
   entered by hand: the first grid beat's clock edge was read from a probe of
   the RTL bench that is not in the repository, since the bench does not
   print it. It must be derived again if the bench, its vectors or the APB
-  timing change.
+  timing change; the same probe on the present bench, whose change touches
+  only `test=handshake`, gave the same edge (32,914, 29,753.804 ns). The
+  symbols-only power was not measured on R10b (R9b: 55.4 mW over 94,729 ns).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -168,9 +177,9 @@ connect, supply, clock, reset, test and time the block.
 ## Open items
 
 - There is no `signoff/pending`: no locked limit was found to misstate the
-  requirements, and release 1.0's run R3 passed every check.
-  `runs/signoff.csv` now holds the figures that R9 recorded for release 1.1
-  (R9b's equal them to 0.001%); those of R3 are in f6febf5.
+  requirements; release 1.0's run R3 and release 1.1's run R10b passed every
+  check. `runs/signoff.csv` holds the figures that R10b recorded; those of R3
+  are in f6febf5.
 - The smallest margins, with what sets them (`runs/signoff.rst`, R3): setup at
   SS +10.6 ps on the lane product path from the sequencer's H beat register
   into a lane's first sum register, restored by the ECO stage's setup repair
@@ -241,7 +250,7 @@ connect, supply, clock, reset, test and time the block.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, its vector generator and vectors (generated by `tb/gen_vectors.py`), simulation models of the kit cells for own runs |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `views/` | hand-off LEF, Liberty of both modes at SS and FF, and SDC of both modes, generated by `make views` from the routed block (run R9b; the LEF equals release 1.0's) |
+| `views/` | hand-off LEF, Liberty of both modes at SS and FF, and SDC of both modes, generated by `make views` from the routed block (run R10b; the LEF equals release 1.0's) |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's floorplan, power grid, scan, clock tree, repair and ECO scripts, hand-off views |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | CI steps, floorplan, scan and layout check, clock insertion and skew, netlist simulations, feed points, views and their read-back checks, port timing table, layout picture |
@@ -294,7 +303,9 @@ final netlist, `signoff run signoff/srr.toml` in full, and the read-back of
 the SDC views. It took 2 h 10 min on eight threads from a clean clone (run
 R3), 2 h 20 min in run R4. With the release 1.1 flow it took 3 h 57 min
 in run R9 (layout 6,013 s, ECO stage 5,735 s with its second route of every
-signal net, sign-off 1,720 s). `make signoff
+signal net, sign-off 1,720 s); R10's layout took 5,583 s and R10b's ECO
+stage, with one route of every signal net, and the steps after it 6,098 s
+(sign-off 1,531 s). `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 ## Tools
