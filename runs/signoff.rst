@@ -721,4 +721,7 @@ clock buffers: VSS 14.6 mV at ``clkbuf_delay_23`` (96.3, 47.5 um), VDD
 13.7 mV at ``clkbuf_leaf_26_clk_core_regs`` (210.9, 204.9 um).
 ``make views-check`` matched sign-off to 0.000 ps on 1,295 and 1,290 port
 paths of the functional mode (SS, FF) and 1,647 and 1,640 of the shift mode.
-runs/routed_r10.png is R10b's routed block after the ECO stage.
+runs/routed_r10.png is R10b's routed block after the ECO stage. Power over
+the symbols alone on R10b's block (``make power-symbols``, three threads,
+beside the release check below): 55.6 mW over 94,729 ns, against 51.9 mW over
+the whole run.

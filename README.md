@@ -134,8 +134,9 @@ Open for release 1.1:
   the RTL bench that is not in the repository, since the bench does not
   print it. It must be derived again if the bench, its vectors or the APB
   timing change; the same probe on the present bench, whose change touches
-  only `test=handshake`, gave the same edge (32,914, 29,753.804 ns). The
-  symbols-only power was not measured on R10b (R9b: 55.4 mW over 94,729 ns).
+  only `test=handshake`, gave the same edge (32,914, 29,753.804 ns). On
+  R10b's block `make power-symbols` gave 55.6 mW over 94,729 ns (whole run
+  51.9 mW; R9b 55.4 mW).
 
 | target | limit | measured | run |
 |---|---|---|---|
