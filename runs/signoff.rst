@@ -725,3 +725,10 @@ runs/routed_r10.png is R10b's routed block after the ECO stage. Power over
 the symbols alone on R10b's block (``make power-symbols``, three threads,
 beside the release check below): 55.6 mW over 94,729 ns, against 51.9 mW over
 the whole run.
+
+``signoff run signoff/srr.toml --release -D flow=build/flow -j 12`` on R10b's
+build (``--out build/signoff/release``), with the ``runs/signoff.csv`` that
+R10b wrote and the views as committed, took about 21 minutes::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS srr: 31 passed; not applicable: frozen, antenna, levels

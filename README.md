@@ -32,7 +32,7 @@ checkout at 77675df, whose ECO stage repairs slew on the routed parasitics
 (R10's ECO had stopped in its slew step on one net at 348 ps against 320).
 R10b ended `SIGNOFF PASS srr: 30 passed` in both modes at SS, TT and FF, with
 lock judged, and all 13 of its steps passed; `signoff run --release` on its
-build is recorded in `runs/signoff.rst`. The views in `views/`, the port
+build then ended `SIGNOFF PASS srr: 31 passed`, record included. The views in `views/`, the port
 timing table and `runs/signoff.csv` are R10b's, copied into the checkout
 after its views step and before sign-off's `rebuilt` check. Nothing that the
 layout reads changed between 768753f and the present main but the ECO stage's
