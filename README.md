@@ -74,10 +74,10 @@ budgets are release 1.0's. The implementation changes:
   each limit on the routed block's extracted parasitics, and routes every
   signal net again along its guides in a session of its own (the incremental
   route had stopped on DRT-1231, a pin without access point, in R7 to R10).
-  Its shift-mode hold repair
-  times the registers behind clock gates, keeps off nets within 100 ps of
-  their functional setup limit, and an endpoint that sizing leaves short gets
-  a delay buffer ahead of its register's clock pin.
+  Its shift-mode hold repair times the registers behind clock gates, keeps
+  off nets within 100 ps of their functional setup limit, and an endpoint
+  that sizing leaves short gets a delay buffer ahead of its register's clock
+  pin.
 - The floorplan keeps the frozen 270.0 x 216.0 um outline whatever the
   netlist's area.
 - Area mapping of the cones off the critical units was tried and taken out
@@ -121,9 +121,8 @@ Open for release 1.1:
   buffers (C1: 345); the cause is not known.
 - The rtl check rests 28 of 19,869 compare points, among them registers
   behind the `[[retimed]]` butterfly registers, on its random cycles (R10b;
-  27 in R9).
-  On R8 two of them never changed there; on R7b none did, and the check
-  stopped with an error. Their equivalence rests on the random runs and on the
+  27 in R9). On R10b and R8 two of them never changed there; on R7b none
+  did, and the check stopped with an error. Their equivalence rests on the random runs and on the
   project's bench builds' constant checks.
 - Not built: input port registers on leaves of their own (R18), a wider
   balance window.
@@ -137,6 +136,9 @@ Open for release 1.1:
   only `test=handshake`, gave the same edge (32,914, 29,753.804 ns). On
   R10b's block `make power-symbols` gave 55.6 mW over 94,729 ns (whole run
   51.9 mW; R9b 55.4 mW).
+
+Release 1.0 against the requirements' targets (R3; R10b's figures are above
+and in `runs/signoff.rst`):
 
 | target | limit | measured | run |
 |---|---|---|---|
